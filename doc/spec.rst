@@ -1,0 +1,647 @@
+Phasmid-CGRA specification
+==========================
+
+Phasmid-CGRA is the uplink MIMO equalizer array of a 5G base-station baseband
+chip, one of 16 copies. It takes channel matrices and received symbols from
+the channel estimator, equalizes them with a 4-layer Cholesky-based MMSE
+kernel that runs on a coarse-grained reconfigurable array, and hands the
+equalized symbols to the demapper. The array is eight identical column tiles
+(``phasmid_tile``) in one row above a strip of seven SRAMs and the top's own
+logic (``phasmid_top``). It is built in ASAP7 and closed at 850 MHz at the
+slow corner (SS, 0.63 V, 100 C).
+
+The ports and registers are in the interface specification. This document
+covers the function, the instruction set, the kernel mapping, the
+microarchitecture, resets, floorplan and clocking.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Kind
+     - Notes
+   * - ``clk``
+     - core clock
+     - 850 MHz, period 1.176 ns
+   * - ``pclk``
+     - APB clock
+     - 100 MHz, asynchronous to ``clk``
+   * - ``rst_n``
+     - core reset
+     - active low; see Resets
+   * - ``presetn``
+     - APB reset
+     - active low; see Resets
+   * - ``func``
+     - mode
+     - ``scan_en`` = 0, ``test_mode`` = 0
+   * - ``shift``
+     - mode
+     - ``clk`` and ``pclk`` at 10 ns, ``scan_en`` = 1, ``test_mode`` = 1
+
+Every flop outside the reset and crossing synchronizers has a synchronous
+reset and a scan twin. Clock gates take ``test_mode`` on their test enable,
+and their enable is forced on while the logic behind them is in reset.
+
+Number formats
+--------------
+
+All data are two's-complement integers. I and Q samples are Q1.15. The
+following operators are used throughout, and the model implements them
+exactly.
+
+``rsh(x, n)``
+   Division of ``x`` by 2^n, rounded to nearest with ties away from zero:
+   ``x`` for n = 0, ``(x + 2^(n-1)) >> n`` for ``x`` >= 0, and
+   ``-((-x + 2^(n-1)) >> n)`` for ``x`` < 0, computed without overflow.
+
+``sat16(x)``, ``sat32(x)``
+   Clamp to [-2^15, 2^15 - 1] or [-2^31, 2^31 - 1].
+
+Rounding always happens before saturation.
+
+Tile
+----
+
+A tile holds ``ALU_PES`` ALU PEs (PE 0 to ``ALU_PES`` - 1), one
+special-function PE (SFU), a modulo-schedule counter, the feed register,
+the link registers and one stage each of the configuration bus and the
+result bus. ``ALU_PES`` is 3 (see Sizing).
+
+Schedule counter
+~~~~~~~~~~~~~~~~
+
+Each tile has a slot counter that counts 0 to P - 1 while the tile runs and
+then wraps. P is programmable from 8 to 64 (register ``period``, holding
+P - 1; values under 7 are taken as 7). A tile starts when a START word is in
+its configuration bus register: the counter reads 0 in the next cycle. Since
+the word moves one tile per cycle, tile k runs exactly k cycles behind tile
+0. A STOP word stops the counter in the next cycle, and a stopped tile
+issues nothing. After reset the tile is stopped.
+
+Contexts
+~~~~~~~~
+
+Each ALU PE has eight 64-bit contexts and the SFU has eight 32-bit contexts.
+Context *c* of a PE is active in slot *s* if it is enabled and
+``start`` <= *s* <= ``start`` + ``len`` - 1. Its offset is
+``off`` = *s* - ``start``. A window that runs past P - 1 is cut there; it
+does not wrap. Where several contexts of one PE are active in one slot, the
+lowest-numbered one issues and the tile's slot-conflict error bit is set.
+
+ALU context format:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 0
+     - ``en``
+     - context enabled
+   * - 6:1
+     - ``start``
+     - first slot of the window
+   * - 10:7
+     - ``len_m1``
+     - window length minus 1 (1 to 16 slots)
+   * - 14:11
+     - ``op``
+     - operation (table below)
+   * - 17:15
+     - ``a_kind``
+     - source A kind
+   * - 21:18
+     - ``a_idx``
+     - source A index
+   * - 23:22
+     - ``a_step``
+     - source A index step
+   * - 26:24
+     - ``b_kind``
+     - source B kind
+   * - 30:27
+     - ``b_idx``
+     - source B index
+   * - 32:31
+     - ``b_step``
+     - source B index step
+   * - 35:33
+     - ``d_kind``
+     - destination kind
+   * - 37:36
+     - ``d_pe``
+     - destination PE (register file writes)
+   * - 40:38
+     - ``d_idx``
+     - destination index
+   * - 42:41
+     - ``d_step``
+     - destination index step
+   * - 45:43
+     - ``psh``
+     - product shift before accumulation, 0 to 7
+   * - 50:46
+     - ``osh``
+     - output shift, 0 to 31
+   * - 51
+     - ``clr``
+     - the accumulator starts from this context's first term
+   * - 63:52
+     - ``imm``
+     - 12-bit signed immediate
+
+Index steps: 0 keeps the index, 1 adds ``off``, 2 adds ``off >> 1`` and 3
+adds ``off >> 2``. The sum wraps within the field (4 bits for sources, 3
+bits for the destination).
+
+Source kinds (the value is a 16-bit signed operand):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Name
+     - Value
+   * - 0
+     - ``ZERO``
+     - 0
+   * - 1
+     - ``RF``
+     - own register file entry ``idx[2:0]``
+   * - 2
+     - ``FEED``
+     - feed lane ``idx`` (lanes 11 to 15 read 0)
+   * - 3
+     - ``WEST``
+     - eastbound link input from the west neighbour, lane ``idx[0]``
+   * - 4
+     - ``EAST``
+     - westbound link input from the east neighbour, lane ``idx[0]``
+   * - 5
+     - ``SFU``
+     - the SFU result register
+   * - 6
+     - ``IMM``
+     - ``imm`` sign-extended to 16 bits
+   * - 7
+     - (reserved)
+     - 0
+
+Destination kinds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Name
+     - Target
+   * - 0
+     - ``NONE``
+     - nothing is written
+   * - 1
+     - ``RF``
+     - register ``idx`` of PE ``d_pe`` of this tile (ignored if
+       ``d_pe`` >= ``ALU_PES``)
+   * - 2
+     - ``EAST``
+     - eastbound link output lane ``idx[0]``
+   * - 3
+     - ``WEST``
+     - westbound link output lane ``idx[0]``
+   * - 4
+     - ``RES``
+     - result staging lane ``idx[1:0]``, result word ``idx[2]``
+   * - 5
+     - ``SFU``
+     - SFU operand register A (``idx[0]`` = 0) or B (``idx[0]`` = 1)
+   * - 6, 7
+     - (reserved)
+     - nothing is written
+
+Operations (``a``, ``b``: the source values; ``p`` = ``a`` * ``b`` as a
+32-bit product):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Op
+     - Name
+     - Effect
+   * - 0
+     - ``NOP``
+     - nothing
+   * - 1
+     - ``MAC``
+     - ``t = rsh(p, psh)``; acc = ``t`` if ``clr`` and ``off`` = 0, else
+       ``sat32(acc + t)``
+   * - 2
+     - ``MSU``
+     - ``t = rsh(p, psh)``; acc = ``sat32(-t)`` if ``clr`` and ``off`` = 0,
+       else ``sat32(acc - t)``
+   * - 3
+     - ``ACA``
+     - as ``MAC`` with ``t = rsh(a * 2^15, psh)`` (``a`` taken as a Q1.15
+       term times one)
+   * - 4
+     - ``MUL``
+     - d = ``sat16(rsh(p, osh))``
+   * - 5
+     - ``ADD``
+     - d = ``sat16(a + b)``
+   * - 6
+     - ``SUB``
+     - d = ``sat16(a - b)``
+   * - 7
+     - ``SRA``
+     - d = ``rsh(a, osh)`` (``osh`` over 15 gives 0)
+   * - 8
+     - ``SLA``
+     - d = ``sat16(a * 2^osh)``
+   * - 9
+     - ``MIN``
+     - d = min(``a``, ``b``)
+   * - 10
+     - ``MAX``
+     - d = max(``a``, ``b``)
+   * - 11
+     - ``LT``
+     - d = 1 if ``a`` < ``b``, else 0
+   * - 12
+     - ``ACC``
+     - d = ``sat16(rsh(acc, osh))``
+   * - 13
+     - ``MOV``
+     - d = ``a``
+   * - 14, 15
+     - (reserved)
+     - nothing
+
+``MAC``, ``MSU`` and ``ACA`` write the destination only in the last slot of
+their window (``off`` = ``len_m1``), with d = ``sat16(rsh(acc, osh))`` of
+the accumulator after that slot's term. The destination index step uses the
+last offset. Other operations write in every slot of the window.
+
+Pipeline timing
+~~~~~~~~~~~~~~~
+
+The ALU PE has one timing for every operation, stated in slots of its own
+tile. An operation issued in slot *s* reads its sources during slot *s*:
+
+- the register file as written by operations issued in slot *s* - 6 or
+  earlier;
+- the feed register, the link input registers and the SFU result register
+  as they stand during slot *s*.
+
+Its accumulator term is added at the end of slot *s* + 4. ``ACC`` and the
+write-out of ``MAC``, ``MSU`` and ``ACA`` see every accumulator term of
+operations issued up to and including slot *s*, and no later one. Its
+result is written at the end of slot *s* + 5:
+
+- a register file entry is readable from slot *s* + 6;
+- a link output lane holds the value from slot *s* + 6 until it is written
+  again; an eastbound value reaches the east neighbour's input register in
+  that neighbour's slot *s* + 6, and a westbound value reaches the west
+  neighbour's input register in that neighbour's slot *s* + 8;
+- an SFU operand register holds the value from slot *s* + 6;
+- a result staging lane holds the value from slot *s* + 6.
+
+There is no interlock and no bypass. Where several PEs write one register
+file entry's PE, one link lane, one staging lane or one SFU operand register
+in the same cycle, the lowest-numbered PE wins and the slot-conflict error
+bit is set; writes to different registers of one destination never meet,
+because each PE's register file has one write port and a conflict is any two
+writes to that port.
+
+SFU
+~~~
+
+The SFU has operand registers A and B, a result register R and eight
+contexts. SFU context format:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 0
+     - ``en``
+     - context enabled
+   * - 6:1
+     - ``start``
+     - first slot of the window
+   * - 10:7
+     - ``len_m1``
+     - window length minus 1
+   * - 12:11
+     - ``op``
+     - 0 ``NOP``, 1 ``DIV``, 2 ``SQRT``, 3 ``POLY``
+   * - 17:13
+     - ``ds``
+     - divide scale, 0 to 31
+   * - 31:18
+     - (reserved)
+     - written as 0
+
+An SFU context issues in every slot of its window, reading A and B during
+that slot.
+
+``DIV``
+   R = ``sat16(q)`` with ``q`` = round(``A`` * 2^``ds`` / ``B``), rounded to
+   nearest with ties away from zero on the magnitude, then given the sign of
+   ``A`` * ``B``. A zero divisor gives 32767 for ``A`` >= 0 and -32768 for
+   ``A`` < 0.
+
+``SQRT``
+   R = ``min(32767, (isqrt(2^17 * A) + 1) >> 1)`` for ``A`` > 0, where
+   ``isqrt`` is the integer square root, so R is sqrt(``A`` * 2^15) rounded
+   to nearest. ``A`` <= 0 gives 0. For ``A`` in Qm.n with n odd, R is the
+   root in Q format with (n + 15) / 2 fraction bits.
+
+``POLY``
+   The segment is ``A[15:12]`` (two's complement, so segment 8 covers
+   [-1, -0.875) in Q1.15) and ``u`` = ``A[11:0]`` * 8, the position within
+   the segment as a non-negative Q1.15 fraction. With the segment's
+   coefficients ``c0``, ``c1``, ``c2`` (Q1.15 by default), R =
+   ``sat16(rsh(y1 * u, 15) + c0)`` with ``y1`` =
+   ``sat16(rsh(c2 * u, 15) + c1)`` (Horner's rule).
+
+``DIV`` and ``SQRT`` share one digit-recurrence unit that holds one
+operation at a time. Issued in slot *s*, the result is written to R at the
+end of slot *s* + 11 and is readable from slot *s* + 12. A ``DIV`` or
+``SQRT`` issued while the unit is busy is dropped and sets the slot-conflict
+error bit. ``POLY`` is pipelined: issued in slot *s*, R is written at the end
+of slot *s* + 5. If a ``POLY`` result and a ``DIV`` or ``SQRT`` result meet
+in one cycle, the divide unit's result is written and the slot-conflict
+error bit is set.
+
+The coefficient registers hold one function: 16 segments of ``c0``, ``c1``
+and ``c2``, 48 entries of 16 bits, entry 3 * segment + k for ``ck``.
+
+Register file, links, feed and tag
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each ALU PE has an 8-entry by 16-bit register file and a 32-bit
+accumulator. The link outputs hold two 16-bit lanes each way. The feed
+register holds the 176-bit feed word as eleven 16-bit lanes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lanes
+     - Feed bits
+     - Content
+   * - 0 to 7
+     - 127:0
+     - H row r: I and Q of entries 0 to 3 (lane 2j is I of entry j, lane
+       2j + 1 its Q)
+   * - 8, 9
+     - 159:128
+     - y entry r: I, Q
+   * - 10
+     - 175:160
+     - the block's noise variance (Q1.15)
+
+The tile keeps one subcarrier tag register (valid bit and 8-bit tag). It is
+loaded in slot ``tag_slot`` of every period from the feed register's valid
+and tag (``tag_src`` = 0) or from the eastbound link input's valid and tag
+(``tag_src`` = 1). The eastbound link output's valid and tag follow the tag
+register one cycle later. A result word takes the tag register's value when
+it is staged; while the tag register's valid bit is clear, no result word
+is staged, so bubbles write no result.
+
+Result bus
+~~~~~~~~~~
+
+The result bus carries a valid bit, an 8-bit tag, a word bit (0 for lanes 0
+to 3 of a subcarrier's result, 1 for lanes 4 to 7) and 64 data bits (lane 0
+in bits 15:0). Each tile registers it once. A write to staging lane 3 makes
+the staged word ready, with the word bit from ``idx[2]``. In the next cycle
+the tile puts the ready word on its result output if the incoming bus slot
+is empty; if it is not, the upstream word passes, the local word is dropped
+and the collision error bit is set. Either way the staged word is then no
+longer ready.
+
+Configuration bus
+~~~~~~~~~~~~~~~~~
+
+A configuration word is 64 bits. Each tile registers the bus once and
+decrements the ``tile`` field of every word that it passes on, so the word
+is taken by the tile that it reaches with ``tile`` = 0, or by every tile if
+``all`` is set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 63
+     - ``all``
+     - every tile takes the word
+   * - 62:60
+     - ``tile``
+     - hops to the target tile; decremented (mod 8) by each tile
+   * - 59:56
+     - ``kind``
+     - word kind (table below)
+   * - 55:54
+     - ``pe``
+     - ALU PE
+   * - 53:51
+     - ``index``
+     - context or register
+   * - 50
+     - ``half``
+     - context half: 0 for bits 31:0, 1 for bits 63:32
+   * - 49:48
+     - (reserved)
+     -
+   * - 47:0
+     - ``data``
+     - payload
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Name
+     - Effect
+   * - 0
+     - ``NOP``
+     - none
+   * - 1
+     - ``ALU_CTX``
+     - writes half ``half`` of context ``index`` of PE ``pe`` from
+       ``data[31:0]``
+   * - 2
+     - ``SFU_CTX``
+     - writes SFU context ``index`` from ``data[31:0]``
+   * - 3
+     - ``RF``
+     - writes register ``index`` of PE ``pe`` from ``data[15:0]``
+   * - 4
+     - ``COEF``
+     - writes coefficient entry ``data[21:16]`` (0 to 47) from
+       ``data[15:0]``
+   * - 5
+     - ``PERIOD``
+     - ``period`` = ``data[5:0]``
+   * - 6
+     - ``TAGCFG``
+     - ``tag_slot`` = ``data[5:0]``, ``tag_src`` = ``data[8]``
+   * - 7
+     - ``START``
+     - starts the counter (see Schedule counter)
+   * - 8
+     - ``STOP``
+     - stops the counter
+   * - 9
+     - ``CLRERR``
+     - clears the sticky error bits
+   * - 10 to 15
+     - (reserved)
+     - none
+
+``ALU_CTX``, ``SFU_CTX``, ``COEF``, ``PERIOD`` and ``TAGCFG`` words are taken
+only while the tile is stopped. One that reaches a running tile is ignored
+and sets the tile's write-while-running error bit. ``RF`` words are taken at
+any time; where one meets a PE write to the same register file in one
+cycle, the configuration word wins.
+
+Error bits
+~~~~~~~~~~
+
+``tile_err[0]`` is the result-bus collision, ``tile_err[1]`` the slot
+conflict and ``tile_err[2]`` the write while running. They are sticky and
+cleared by reset or ``CLRERR``.
+
+Top
+---
+
+Data flows west to east along the south strip and up into the tiles.
+
+Input writer
+~~~~~~~~~~~~
+
+A block is a header word marked by ``in_first``, then five words per
+subcarrier: H rows 0 to 3 (each four complex Q1.15 entries, entry j in bits
+32j + 31:32j, Q above I), then y (the same layout). The header holds the
+subcarrier count in bits 7:0 and the noise variance in bits 31:16. The block
+ends with ``in_last`` on its last word. Up to 96 subcarriers make up to 481
+words.
+
+The writer fills one of two banks. It drops the block and sets the input
+framing error bit when the header's count is 0 or over 96, when ``in_last``
+comes before or after word 5 * count, or when ``in_first`` comes inside an
+open block. In the last case the word with ``in_first`` is taken as the
+header of a new block. After reset, and after any error, the writer drops
+words until the next ``in_first``. ``in_ready`` is low while both banks are
+full or waiting to be fed.
+
+Feeder and feed strip
+~~~~~~~~~~~~~~~~~~~~~
+
+The feeder starts a block when its bank is full, the array runs, and the
+output buffer has a free row for each of its subcarriers. It reserves those
+rows, and the tag of each subcarrier is its reserved row. Per subcarrier it
+reads the five words into staging registers, then in slot *s* of the period
+presents the feed word of table entry *s*: H row ``ft[s]``, entry ``ft[s]``
+of y, and the noise variance. A slot with no subcarrier carries valid = 0.
+Successive blocks follow with no gap. One plain register per tile carries
+the feed along the strip, so tile k sees each word k cycles after tile 0,
+in the same tile-local slot.
+
+Collector and output streamer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two output SRAMs form one 256-row circular buffer of 128-bit rows (word
+0 of a row in one SRAM, word 1 in the other). The collector writes each
+result word from tile 7 into row ``tag``. It records which words of each row
+have arrived; a word for a row that is not reserved or that has already
+arrived is dropped and counted as an error. A block closes when both words
+of all its rows have arrived, or ``window`` cycles after its last subcarrier
+left the feeder. At closing, each missing word reads as zero and is counted
+as an error. The streamer sends the rows of closed blocks in order, with
+``out_first`` on a block's first row and ``out_last`` on its last, and frees
+each row as it is sent. Collector writes have priority on the SRAM ports; the
+streamer waits a cycle where a write takes the port.
+
+Coefficient store and loader
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One 256x64 SRAM holds 16 functions of 16 segments. Row 16f + g holds
+segment g of function f: ``c0`` in bits 15:0, ``c1`` in 31:16, ``c2`` in
+47:32. The loader copies function f into the coefficient registers of the
+tiles in a mask, as 48 ``COEF`` words per tile (or per broadcast when the
+mask is all ones).
+
+APB registers and crossing
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The registers live in the ``pclk`` domain. Each command into the core
+domain crosses by one four-phase request and acknowledge handshake with its
+data held stable, and ``apb_pready`` stays low until the core acknowledges.
+Status returns through two-flop synchronizers.
+
+Configuration sender
+~~~~~~~~~~~~~~~~~~~~
+
+The top sends one configuration word at a time into tile 0 and waits for
+its echo from tile 7, which confirms that the word has reached every tile.
+Each tile decrements ``tile`` once, so the echo equals the word sent. An
+echo that differs, or none within 16 cycles, sets the echo mismatch error
+bit, and the sender goes on with the next word.
+
+Run control
+~~~~~~~~~~~
+
+START sends the ``PERIOD`` and ``START`` words to every tile and starts the
+feeder in step with tile 0. STOP lets the feeder finish its current block
+and start no other; when the collector has closed every started block, the
+top sends ``STOP`` to every tile and reports the array stopped. Writes that
+change the schedule are refused with ``apb_pslverr`` from STOP's request
+until the array is stopped.
+
+Resets
+------
+
+Each reset is synchronized in its own domain for both edges. Ports close
+first: one synchronized stage gates the stream handshakes or
+``apb_pready``, and the logic behind them is reset one cycle later. On
+release the logic leaves reset first and the port opens a cycle later. The
+``pclk``-domain core-in-reset flag is the core reset synchronized into
+``pclk`` by two flops. While it is set, a pending or new core-side access
+ends with ``apb_pslverr``, and no new request is raised until the flag has
+cleared and the returning acknowledge is low.
+
+Minimum reset lengths:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - What it must cover
+   * - ``rst_n``
+     - 24 ``clk`` cycles and 4 ``pclk`` cycles
+     - synchronizer, tile reset stage, feed strip, collector, crossing flag
+   * - ``presetn``
+     - 4 ``pclk`` cycles and 8 ``clk`` cycles
+     - synchronizer, handshake request
+
+A core reset alone loses every block in flight and the core side of any
+command in flight; an access that ends with ``apb_pslverr`` for that reason
+may have written the coefficient store. An APB reset alone clears the APB
+registers and drops the request; the core finishes a command that it had
+already taken.
+
+Sizing
+------
+
+``ALU_PES`` is set from the first synthesis. See the run records.
