@@ -297,9 +297,10 @@ tile. An operation issued in slot *s* reads its sources during slot *s*:
 - the feed register, the link input registers and the SFU result register
   as they stand during slot *s*.
 
-Its accumulator term is added at the end of slot *s* + 4. ``ACC`` and the
-write-out of ``MAC``, ``MSU`` and ``ACA`` see every accumulator term of
-operations issued up to and including slot *s*, and no later one. Its
+``ACC`` and the write-out of ``MAC``, ``MSU`` and ``ACA`` see every
+accumulator term of operations issued up to and including slot *s*, and no
+later one. When the accumulator register itself is updated is left to the
+implementation, because nothing else reads it. Its
 result is written at the end of slot *s* + 5:
 
 - a register file entry is readable from slot *s* + 6;
@@ -309,6 +310,10 @@ result is written at the end of slot *s* + 5:
   neighbour's input register in that neighbour's slot *s* + 8;
 - an SFU operand register holds the value from slot *s* + 6;
 - a result staging lane holds the value from slot *s* + 6.
+
+A ``MAC``, ``MSU`` or ``ACA`` window that is cut at P - 1 never reaches
+its last slot and never writes out. After reset every register file entry
+and the accumulator are 0.
 
 There is no interlock and no bypass. Where several PEs write one register
 file entry's PE, one link lane, one staging lane or one SFU operand register
@@ -513,6 +518,23 @@ only while the tile is stopped. One that reaches a running tile is ignored
 and sets the tile's write-while-running error bit. ``RF`` words are taken at
 any time; where one meets a PE write to the same register file in one
 cycle, the configuration word wins.
+
+Edge registers and reset state
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every tile output on the west or east edge comes straight from a flop. Every
+input on those edges reaches its flop in the same tile stage, through at
+most the stage's own small logic: the 3-bit hop decrement and the START and
+STOP decode of the configuration bus, and the insert select of the result
+bus. The links and buses are therefore one cycle flop to flop across the
+channel.
+
+After reset a tile is stopped, every context and coefficient is 0,
+``period`` reads 7, ``tag_slot`` and ``tag_src`` are 0, and the tag
+register's valid bit is clear. A ``COEF`` word for entry 48 or above is
+ignored. While ``res_out_valid`` is low, ``res_out_tag``, ``res_out_word``
+and ``res_out_data`` carry no meaning. An error raised in the same cycle as
+a ``CLRERR`` word stays set.
 
 Error bits
 ~~~~~~~~~~
