@@ -227,6 +227,21 @@ Unlisted addresses read 0, ignore writes and end with ``apb_pslverr``.
      - bits 1:0: the H row fed in slot (address - 0x100) / 4 (core
        command)
 
+After ``presetn`` the registers read: ``PERIOD`` 31, ``WINDOW`` 1024,
+``FEED`` 0 and ``IRQ_EN`` 0. The core keeps its own copies of ``PERIOD``,
+``WINDOW`` and the feed table, which ``rst_n`` returns to the same values.
+Readback comes from the ``pclk`` registers, so after either reset alone the
+two can differ, and software must write them again. Writes to ``ID``,
+``STATUS`` and the reserved address 0x034 are ignored without an error.
+``CTRL`` and ``LOAD`` read 0.
+
+``CTRL`` with both bits set acts as STOP. START while running does nothing;
+START while stopping waits until the array has stopped and then starts
+(``apb_pready`` stays low meanwhile). A ``CFG_HI`` word of kind ``START`` or
+``STOP`` goes to the tiles only and does not start or stop the feeder.
+``ERROR`` bits 2 to 4 follow the tiles' sticky bits, so a ``CLRERR`` word
+must be sent before they can be cleared.
+
 ``ERROR`` bits: 0 input framing, 1 collector (missing, duplicate or stray
 result word), 2 result-bus collision in a tile, 3 slot conflict in a tile,
 4 write while running in a tile, 5 configuration echo mismatch.

@@ -633,10 +633,11 @@ until the array is stopped.
 Resets
 ------
 
-Each reset is synchronized in its own domain for both edges. Ports close
-first: one synchronized stage gates the stream handshakes or
-``apb_pready``, and the logic behind them is reset one cycle later. On
-release the logic leaves reset first and the port opens a cycle later. The
+Each reset is synchronized in its own domain for both edges, so no port
+output changes in mid-cycle. The synchronized reset gates the stream
+handshakes or ``apb_pready`` in the same cycle in which it resets the logic
+behind them. On release the logic leaves reset first and the port opens a
+cycle later. The
 ``pclk``-domain core-in-reset flag is the core reset synchronized into
 ``pclk`` by two flops. While it is set, a pending or new core-side access
 ends with ``apb_pslverr``, and no new request is raised until the flag has

@@ -160,9 +160,9 @@ Host side (``pclk`` and the core side of commands)
 ``reset_sync``
    ``clk``, ``rst_async_n`` in; ``port_rst``, ``rst`` out (active high).
    ``rst_async_n`` is sampled by a two-flop synchronizer on both edges;
-   ``port_rst`` is the synchronized reset and ``rst`` is ``port_rst`` or
-   its one-cycle-delayed copy, so that on assertion ports close one cycle
-   before the logic resets, and on release the logic leaves reset one cycle
+   ``rst`` is the synchronized reset and ``port_rst`` is ``rst`` or its
+   one-cycle-delayed copy, so that ports close in the cycle in which the
+   logic is told to reset, and on release the logic leaves reset one cycle
    before the ports open. The tiles' ``rst_n`` is ``~rst``.
 
 ``sync_2ff``
