@@ -1,0 +1,2 @@
+# Clock wires estimated on M5 and M6, where the tree is routed
+set_wire_rc -clock -layers {M5 M6}
