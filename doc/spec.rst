@@ -150,10 +150,14 @@ ALU context format:
      - output shift, 0 to 31
    * - 51
      - ``clr``
-     - the accumulator starts from this context's first term
-   * - 63:52
+     - the accumulator starts from the first term of each group
+   * - 53:52
+     - ``grp``
+     - accumulate group: 0 the whole window, 1, 2 or 3 groups of 2, 4 or 8
+       terms
+   * - 63:54
      - ``imm``
-     - 12-bit signed immediate
+     - 10-bit signed immediate
 
 Index steps: 0 keeps the index, 1 adds ``off``, 2 adds ``off >> 1`` and 3
 adds ``off >> 2``. The sum wraps within the field (4 bits for sources, 3
@@ -237,12 +241,12 @@ Operations (``a``, ``b``: the source values; ``p`` = ``a`` * ``b`` as a
      - nothing
    * - 1
      - ``MAC``
-     - ``t = rsh(p, psh)``; acc = ``t`` if ``clr`` and ``off`` = 0, else
-       ``sat32(acc + t)``
+     - ``t = rsh(p, psh)``; acc = ``t`` if ``clr`` and ``off`` starts a
+       group, else ``sat32(acc + t)``
    * - 2
      - ``MSU``
-     - ``t = rsh(p, psh)``; acc = ``sat32(-t)`` if ``clr`` and ``off`` = 0,
-       else ``sat32(acc - t)``
+     - ``t = rsh(p, psh)``; acc = ``sat32(-t)`` if ``clr`` and ``off``
+       starts a group, else ``sat32(acc - t)``
    * - 3
      - ``ACA``
      - as ``MAC`` with ``t = rsh(a * 2^15, psh)`` (``a`` taken as a Q1.15
@@ -281,10 +285,17 @@ Operations (``a``, ``b``: the source values; ``p`` = ``a`` * ``b`` as a
      - (reserved)
      - nothing
 
-``MAC``, ``MSU`` and ``ACA`` write the destination only in the last slot of
-their window (``off`` = ``len_m1``), with d = ``sat16(rsh(acc, osh))`` of
-the accumulator after that slot's term. The destination index step uses the
-last offset. Other operations write in every slot of the window.
+``MAC``, ``MSU`` and ``ACA`` accumulate in groups. With ``grp`` = 0 the
+window is one group. With ``grp`` = g > 0 a group is 2^g consecutive
+offsets, starting at every multiple of 2^g, and the last group ends with the
+window. ``clr`` restarts the accumulator at the first term of every group
+(where ``off`` is a multiple of 2^g, or 0), so the "``off`` = 0" of the
+table above reads "first term of a group". The destination is written only
+in the last slot of each group, with d = ``sat16(rsh(acc, osh))`` of the
+accumulator after that slot's term, and the destination index step uses
+that slot's offset. One context can so produce up to eight sums, each into
+its own register or lane. Other operations write in every slot of the
+window.
 
 Pipeline timing
 ~~~~~~~~~~~~~~~

@@ -154,8 +154,41 @@ module alu_pe (
   assign index_a = issue[21:18] + step_amount(issue[23:22], issue_offset);
   assign index_b = issue[30:27] + step_amount(issue[32:31], issue_offset);
   assign dest_index = issue[40:38] + 3'(step_amount(issue[42:41], issue_offset));
-  assign last_slot = issue_offset == issue[10:7];
   assign accumulating = op == OP_MAC || op == OP_MSU || op == OP_ACA;
+
+  // Accumulate groups
+  // A group of 2, 4 or 8 terms restarts the accumulator (with clr) and
+  // writes out at its end, so one context can produce several sums.
+  logic [1:0]  group;
+  logic [11:0] immediate;
+  logic        group_first;
+  logic        group_last;
+
+  assign group = issue[53:52];
+  assign immediate = {{2{issue[63]}}, issue[63:54]};
+
+  always_comb begin
+    case (group)
+      2'd1: begin
+        group_first = issue_offset[0] == 1'b0;
+        group_last = issue_offset[0] == 1'b1;
+      end
+      2'd2: begin
+        group_first = issue_offset[1:0] == 2'b00;
+        group_last = issue_offset[1:0] == 2'b11;
+      end
+      2'd3: begin
+        group_first = issue_offset[2:0] == 3'b000;
+        group_last = issue_offset[2:0] == 3'b111;
+      end
+      default: begin
+        group_first = issue_offset == 4'd0;
+        group_last = 1'b0;
+      end
+    endcase
+  end
+
+  assign last_slot = group_last || issue_offset == issue[10:7];
   assign dest_writable = issue[35:33] >= DEST_RF && issue[35:33] <= DEST_SFU;
   assign op_writes = (op >= OP_MUL && op <= OP_MOV) || (accumulating && last_slot);
 
@@ -164,7 +197,7 @@ module alu_pe (
   alu_operand_select u_select_a (
     .kind          (issue[17:15]),
     .index         (index_a),
-    .immediate     (issue[63:52]),
+    .immediate     (immediate),
     .register_file (register_file),
     .feed_data     (feed_data),
     .west_data     (west_data),
@@ -176,7 +209,7 @@ module alu_pe (
   alu_operand_select u_select_b (
     .kind          (issue[26:24]),
     .index         (index_b),
-    .immediate     (issue[63:52]),
+    .immediate     (immediate),
     .register_file (register_file),
     .feed_data     (feed_data),
     .west_data     (west_data),
@@ -220,7 +253,7 @@ module alu_pe (
       e1_op <= issue_valid ? op : 4'd0;
       e1_psh <= issue[45:43];
       e1_osh <= issue[50:46];
-      e1_start <= issue[51] && issue_offset == 4'd0;
+      e1_start <= issue[51] && group_first;
       e1_request.valid <= issue_valid && dest_writable && op_writes;
       e1_request.kind <= issue[35:33];
       e1_request.pe <= issue[37:36];

@@ -177,6 +177,8 @@ module alu_pe_tb;
     longint      d;
     bit          writes;
     bit          first;
+    bit          group_end;
+    int          group_size;
     writeback_t  result;
 
     op = int'(c[14:11]);
@@ -185,9 +187,11 @@ module alu_pe_tb;
     d_kind = int'(c[35:33]);
     psh = int'(c[45:43]);
     osh = int'(c[50:46]);
-    first = c[51] && offset == 0;
-    a = source_value(a_kind, stepped(int'(c[21:18]), int'(c[23:22]), offset, 4), c[63:52]);
-    b = source_value(b_kind, stepped(int'(c[30:27]), int'(c[32:31]), offset, 4), c[63:52]);
+    group_size = c[53:52] == 0 ? 0 : 1 << int'(c[53:52]);
+    first = c[51] && (group_size == 0 ? offset == 0 : offset % group_size == 0);
+    group_end = group_size != 0 && offset % group_size == group_size - 1;
+    a = source_value(a_kind, stepped(int'(c[21:18]), int'(c[23:22]), offset, 4), {{2{c[63]}}, c[63:54]});
+    b = source_value(b_kind, stepped(int'(c[30:27]), int'(c[32:31]), offset, 4), {{2{c[63]}}, c[63:54]});
     p = a * b;
     d = 0;
     writes = 1'b1;
@@ -210,7 +214,7 @@ module alu_pe_tb;
           model_acc = first ? t : sat(model_acc + t, 32);
         end
         if (first) clear_count++;
-        writes = offset == int'(c[10:7]);
+        writes = group_end || offset == int'(c[10:7]);
         if (writes) begin
           d = sat(rsh(model_acc, osh), 16);
         end
@@ -456,7 +460,7 @@ module alu_pe_tb;
     c[45:43] = 3'(psh);
     c[50:46] = 5'(osh);
     c[51] = clr;
-    c[63:52] = 12'(imm);
+    c[63:54] = 10'(imm);
     return c;
   endfunction
 
@@ -502,7 +506,7 @@ module alu_pe_tb;
     write_context(0, make_context(0, 0, 4, 1, 2, 0, 1, 0, 0, 4, 0, 0, 0, 0, 1, 0, 0));
     write_context(1, make_context(1, 0, 4, 1, 3, 0, 1, 0, 0, 4, 0, 1, 0, 0, 1, 0, 0));
     write_context(2, make_context(2, 0, 7, 6, 0, 0, 0, 0, 0, 4, 0, 2, 0, 0, 2, 0, -6));
-    write_context(3, make_context(3, 0, 7, 6, 0, 0, 0, 0, 0, 4, 0, 3, 0, 0, 16, 0, -2048));
+    write_context(3, make_context(3, 0, 7, 6, 0, 0, 0, 0, 0, 4, 0, 3, 0, 0, 16, 0, -512));
     write_context(4, make_context(4, 1, 1, 6, 0, 0, 1, 0, 0, 2, 0, 0, 0, 1, 2, 1, -3));
     write_context(5, make_context(6, 0, 12, 0, 0, 0, 0, 0, 0, 3, 0, 1, 0, 0, 3, 0, 0));
     write_context(6, make_context(7, 1, 3, 6, 0, 0, 0, 0, 0, 5, 0, 0, 0, 7, 0, 1, -5));
