@@ -1,0 +1,302 @@
+import os
+import sys
+
+import numpy as np
+import pytest
+
+sys.path.insert(0, os.path.join(os.path.dirname(__file__), ".."))
+
+from model import phasmid_ops as ops  # noqa: E402
+from model import phasmid_array  # noqa: E402
+from model import mmse_map, mmse_ref  # noqa: E402
+from model.phasmid_ops import AluContext, SfuContext, ConfigWord  # noqa: E402
+
+
+# rounding and saturation
+
+@pytest.mark.parametrize("x, n, expected", [
+    (5, 0, 5), (3, 1, 2), (-3, 1, -2), (1, 1, 1), (-1, 1, -1), (5, 2, 1),
+    (6, 2, 2), (-6, 2, -2), (-5, 2, -1), (7, 3, 1), (-4, 3, -1), (-3, 3, 0),
+    ((1 << 31) - 1, 31, 1), (-(1 << 31), 31, -1),
+])
+def test_rsh_ties_away_from_zero(x, n, expected):
+    assert ops.rsh(x, n) == expected
+
+
+def test_saturation():
+    assert ops.sat16(40000) == 32767
+    assert ops.sat16(-40000) == -32768
+    assert ops.sat16(-32768) == -32768
+    assert ops.sat32(1 << 31) == (1 << 31) - 1
+    assert ops.sat32(-(1 << 31) - 1) == -(1 << 31)
+
+
+def test_mac_chain_and_accumulator_saturation():
+    acc = ops.acc_update(ops.MAC, 12345, ops.mac_term(ops.MAC, 3, 5, 1), True)
+    assert acc == 8
+    acc = ops.acc_update(ops.MAC, acc, ops.mac_term(ops.MAC, -3, 5, 1), False)
+    assert acc == 0
+    acc = ops.acc_update(ops.MSU, 99, ops.mac_term(ops.MSU, 7, 1, 0), True)
+    assert acc == -7
+    full = ops.mac_term(ops.MAC, -32768, -32768, 0)
+    assert full == 1 << 30
+    acc = full
+    for _ in range(3):
+        acc = ops.acc_update(ops.MAC, acc, full, False)
+    assert acc == (1 << 31) - 1
+    acc = ops.acc_update(ops.MSU, -(1 << 31), 1, False)
+    assert acc == -(1 << 31)
+    assert ops.mac_term(ops.ACA, -3, 0, 2) == -(3 << 13)
+    assert ops.mac_term(ops.ACA, 1, 0, 16 - 1) == 1
+
+
+def test_alu_results():
+    assert ops.alu_result(ops.MUL, -32768, -32768, 15, 0) == 32767
+    assert ops.alu_result(ops.MUL, 3, 1, 1, 0) == 2
+    assert ops.alu_result(ops.MUL, -3, 1, 1, 0) == -2
+    assert ops.alu_result(ops.ADD, 30000, 30000, 0, 0) == 32767
+    assert ops.alu_result(ops.SUB, -30000, 30000, 0, 0) == -32768
+    assert ops.alu_result(ops.SRA, -32768, 0, 16, 0) == 0
+    assert ops.alu_result(ops.SRA, -32768, 0, 15, 0) == -1
+    assert ops.alu_result(ops.SRA, 16384, 0, 15, 0) == 1
+    assert ops.alu_result(ops.SLA, 16384, 0, 1, 0) == 32767
+    assert ops.alu_result(ops.SLA, -3, 0, 2, 0) == -12
+    assert ops.alu_result(ops.MIN, -2, 1, 0, 0) == -2
+    assert ops.alu_result(ops.MAX, -2, 1, 0, 0) == 1
+    assert ops.alu_result(ops.LT, -2, 1, 0, 0) == 1
+    assert ops.alu_result(ops.LT, 1, 1, 0, 0) == 0
+    assert ops.alu_result(ops.ACC, 0, 0, 4, -24) == -2
+    assert ops.alu_result(ops.ACC, 0, 0, 0, 1 << 20) == 32767
+    assert ops.alu_result(ops.MOV, -5, 9, 3, 0) == -5
+    assert ops.alu_result(ops.NOP, 1, 1, 0, 0) is None
+    assert ops.alu_result(14, 1, 1, 0, 0) is None
+
+
+# SFU
+
+@pytest.mark.parametrize("a, b, ds, expected", [
+    (1, 2, 0, 1), (-1, 2, 0, -1), (1, -2, 0, -1), (-1, -2, 0, 1),
+    (3, -2, 0, -2), (1, 3, 0, 0), (2, 3, 0, 1), (0, 5, 3, 0),
+    (1, 16384, 23, 512), (1, 256, 23, 32767), (1, 257, 23, 32640),
+    (32767, 1, 1, 32767), (-32768, 1, 0, -32768), (-32768, 1, 1, -32768),
+    (0, 0, 0, 32767), (7, 0, 5, 32767), (-1, 0, 0, -32768),
+])
+def test_div(a, b, ds, expected):
+    assert ops.sfu_div(a, b, ds) == expected
+
+
+@pytest.mark.parametrize("a, expected", [
+    (0, 0), (-1, 0), (-32768, 0), (1, 181), (2, 256), (8192, 16384),
+    (32767, 32767), (16384, 23170), (3, 314),
+])
+def test_sqrt(a, expected):
+    assert ops.sfu_sqrt(a) == expected
+
+
+def test_poly_segments():
+    coef = []
+    for segment in range(16):
+        coef += [1000 * segment - 8000, 16384, -8192]
+    assert ops.sfu_poly(0, coef) == -8000
+    assert ops.sfu_poly(-32768, coef) == 0
+    assert ops.sfu_poly(0x1000, coef) == -7000
+    # segment 7, u = 4095 * 8: y1 = 16384 - 8190 = 8194, R = 8194 * 32760 / 32768 - 1000
+    assert ops.sfu_poly(0x7FFF, coef) == 8192 - 1000
+    # segment 15 is [-0.125, 0), so -1 sits at its top end
+    assert ops.sfu_poly(-1, coef) == 8192 + 7000
+    # y1 = 32767 * 0.5 rounds up to 16384
+    assert ops.sfu_poly(0x0800, [0, 0, 32767] * 16) == 8192
+    assert ops.sfu_poly(0x0FFF, [32767, 32767, 32767] * 16) == 32767
+
+
+# codecs
+
+def test_alu_context_fields():
+    ctx = AluContext(en=1, start=33, len_m1=15, op=ops.MSU, a_kind=ops.SRC_WEST, a_idx=9,
+                     a_step=3, b_kind=ops.SRC_IMM, b_idx=14, b_step=2, d_kind=ops.DST_RES,
+                     d_pe=2, d_idx=5, d_step=1, psh=7, osh=31, clr=1, imm=-2048)
+    word = ctx.encode()
+    assert word & 1 == 1
+    assert (word >> 1) & 63 == 33
+    assert (word >> 11) & 15 == ops.MSU
+    assert (word >> 46) & 31 == 31
+    assert word >> 52 == 0x800
+    assert AluContext.decode(word) == ctx
+    assert AluContext(imm=-1).encode() >> 52 == 0xFFF
+    with pytest.raises(ValueError):
+        AluContext(imm=2048).encode()
+
+
+def test_sfu_and_config_words():
+    sfu = SfuContext(en=1, start=63, len_m1=0, op=ops.SFU_SQRT, ds=23)
+    assert sfu.encode() == 1 | (63 << 1) | (2 << 11) | (23 << 13)
+    assert SfuContext.decode(sfu.encode()) == sfu
+    word = ConfigWord(kind=ops.CFG_ALU_CTX, tile=5, all=0, pe=2, index=7, half=1,
+                      data=0xDEADBEEF).encode()
+    assert word == (5 << 60) | (1 << 56) | (2 << 54) | (7 << 51) | (1 << 50) | 0xDEADBEEF
+    assert ConfigWord.decode(word).index == 7
+    low, high = ops.cfg_alu_ctx(3, 1, 4, (0x12345678 << 32) | 0x9ABCDEF0)
+    assert ConfigWord.decode(low).data == 0x9ABCDEF0 and ConfigWord.decode(low).half == 0
+    assert ConfigWord.decode(high).data == 0x12345678 and ConfigWord.decode(high).half == 1
+    assert ops.cfg_period(32) == (1 << 63) | (5 << 56) | 31
+    assert ops.cfg_tagcfg(2, 17, 1) == (2 << 60) | (6 << 56) | 17 | (1 << 8)
+
+
+# array model, directed cases
+
+def program(contexts, extra=()):
+    """contexts: (tile, pe, index, AluContext); returns words ending in START."""
+    words = [ops.cfg_period(32)]
+    for tile, pe, index, ctx in contexts:
+        words += ops.cfg_alu_ctx(tile, pe, index, ctx)
+    words += list(extra)
+    words.append(ops.cfg_command(ops.CFG_START))
+    return words
+
+
+def test_westbound_link_arrives_two_slots_late():
+    # tile 1 writes westbound lane 1 in its slot 4; tile 0 samples it in slots 11 and 12
+    words = program([
+        (1, 0, 0, AluContext(start=4, op=ops.MOV, a_kind=ops.SRC_IMM, imm=123,
+                             d_kind=ops.DST_WEST, d_idx=1)),
+        (0, 1, 0, AluContext(start=11, op=ops.MOV, a_kind=ops.SRC_EAST, a_idx=1,
+                             d_kind=ops.DST_RF, d_pe=1, d_idx=1)),
+        (0, 1, 1, AluContext(start=12, op=ops.MOV, a_kind=ops.SRC_EAST, a_idx=1,
+                             d_kind=ops.DST_RF, d_pe=1, d_idx=2)),
+        (1, 1, 0, AluContext(start=9, op=ops.MOV, a_kind=ops.SRC_WEST, a_idx=0,
+                             d_kind=ops.DST_RF, d_pe=1, d_idx=3)),
+        (0, 0, 0, AluContext(start=3, op=ops.MOV, a_kind=ops.SRC_IMM, imm=-77,
+                             d_kind=ops.DST_EAST, d_idx=0)),
+    ])
+    array = phasmid_array.Array(3)
+    result = array.run(words, [], len(words) + 30)
+    assert array.tiles[0].pes[1].rf[1:3] == [0, 123]
+    # eastbound: written in slot 3 of tile 0, read by tile 1 in its slot 9
+    assert array.tiles[1].pes[1].rf[3] == -77
+    assert result.tile_err == [0] * 8
+
+
+def result_word_contexts(tile, slot, lane):
+    return [(tile, 0, 0, AluContext(start=slot, len_m1=3, op=ops.MOV, a_kind=ops.SRC_FEED,
+                                    a_idx=lane, a_step=1, d_kind=ops.DST_RES, d_idx=0, d_step=1))]
+
+
+@pytest.mark.parametrize("later, collide", [(0, True), (1, False)])
+def test_result_bus_collision(later, collide):
+    # tile 0 and tile 1 each stage one word; equal slots meet in tile 1's bus stage
+    contexts = result_word_contexts(0, 2, 0) + result_word_contexts(1, 2 + later, 4)
+    extra = [ops.cfg_tagcfg(0, 1, 0), ops.cfg_tagcfg(1, 1, 0)]
+    words = program(contexts, extra)
+    feed = [(1, 0x5A, (11, 12, 13, 14, 22, 23, 24, 25, 0, 0, 0))] * 200
+    array = phasmid_array.Array(3)
+    result = array.run(words, feed, 80)
+    start_cycle = len(words) - 1
+    slot0 = start_cycle + 2
+    # last lane written at end of slot 5 + 5, inserted in slot 11, out of tile 0 in slot 12,
+    # then seven more bus stages
+    first = (slot0 + 5 + 7 + 7, 0x5A, 0, (11, 12, 13, 14))
+    second = (slot0 + 1 + 5 + later + 7 + 6, 0x5A, 0, (22, 23, 24, 25))
+    got = [tuple(r) for r in result.results if r.cycle < slot0 + 32]
+    if collide:
+        assert got == [first]
+        assert result.tile_err[1] == phasmid_array.ERR_COLLISION
+    else:
+        assert got == [first, second]
+        assert result.tile_err == [0] * 8
+
+
+# kernel front end on the array against the reference
+
+
+def front_cases(rng, count):
+    cases = []
+    for n in range(count):
+        H = rng.integers(-16384, 16384, size=(4, 4, 2))
+        y = rng.integers(-16384, 16384, size=(4, 2))
+        sigma2 = int(rng.integers(8, 16384))
+        cases.append((H, y, sigma2, n))
+    # full-scale corners beyond the agreed headroom, where results saturate
+    cases.append((np.full((4, 4, 2), -32768), np.full((4, 2), 32767), 32767, count))
+    cases.append((np.full((4, 4, 2), 16383), np.full((4, 2), -16384), 4, count + 1))
+    # zero first column and zero noise: a zero pivot and a zero divisor
+    H = rng.integers(-16384, 16384, size=(4, 4, 2))
+    H[:, 0, :] = 0
+    cases.append((H, rng.integers(-16384, 16384, size=(4, 2)), 0, count + 2))
+    return cases
+
+
+@pytest.mark.parametrize("alu_pes", [3, 2])
+def test_front_image_is_bit_exact(alu_pes):
+    image = mmse_map.build_image(alu_pes)
+    assert image.period == (32 if alu_pes == 3 else 48)
+    cases = front_cases(np.random.default_rng(alu_pes), 93)
+    out, result = mmse_map.run(image, cases)
+    assert result.tile_err == [0] * 8
+    assert len(result.results) == 2 * len(cases)
+    assert sorted(tag for tag, _ in out) == list(range(len(cases)))
+    for tag, lanes in out:
+        H, y, sigma2, _ = cases[tag]
+        assert np.array_equal(lanes, mmse_ref.first_column(H, y, sigma2)), tag
+    # one subcarrier per period, first word after the stated latency
+    start = len(image.words) + 2
+    cycles = [w.cycle for w in result.results if w.word == 0]
+    assert cycles[0] == start + image.latency
+    assert np.all(np.diff(cycles) == image.period)
+
+
+def test_front_image_bubbles_write_nothing():
+    image = mmse_map.build_image(3)
+    cases = front_cases(np.random.default_rng(7), 4)[:4]
+    stream = [cases[0], None, cases[1], None, None, cases[2], cases[3]]
+    out, result = mmse_map.run(image, stream)
+    assert result.tile_err == [0] * 8
+    assert [w.tag for w in result.results] == [0, 0, 1, 1, 2, 2, 3, 3]
+    for tag, lanes in out:
+        assert np.array_equal(lanes, mmse_ref.first_column(*cases[tag][:3]))
+
+
+def test_zero_and_negative_pivots_are_defined():
+    # the root is 0 and the reciprocal saturates to 32767 (Q7.9, just under 64)
+    assert mmse_ref.pivot(0) == (0, 32767)
+    assert mmse_ref.pivot(-3) == (0, 32767)
+    assert mmse_ref.pivot(8192) == (16384, 512)
+    # a column scaled by the saturated reciprocal saturates in turn
+    assert mmse_ref.scale(32767, (8192, -8192)) == (32767, -32768)
+
+
+# fixed-point kernel against floating point
+
+def test_fixed_point_kernel_tracks_float():
+    stats = mmse_ref.compare(count=300, seed=2, max_cond=100)
+    assert stats["cases"] > 200
+    assert stats["error_db"] < -40.0
+    assert stats["p99_lsb"] < 80.0
+    assert stats["max_lsb"] < 256.0
+
+
+def test_kernel_solves_identity_channel():
+    # H = 0.25 I, sigma2 = 2^-12: x = 0.25 y / (0.0625 + 2^-12) = y / 0.2539
+    H = np.zeros((4, 4, 2), dtype=int)
+    for j in range(4):
+        H[j, j, 0] = 8192
+    # multiples of 16 keep z = 0.25 y exact in Q3.13
+    y = np.array([[2048, -1024], [0, 4096], [-4096, 0], [1008, -992]])
+    x = mmse_ref.equalize(H, y, 8)
+    expected = np.round(y / 32768 * 0.25 / (0.0625 + 2 ** -12) * 8192)
+    assert np.max(np.abs(x - expected)) <= 2
+
+
+def test_configuration_bus_hops_and_running_writes():
+    words = [ops.cfg_rf(3, 1, 5, -9), ops.cfg_command(ops.CFG_START),
+             ops.cfg_period(40), ops.cfg_rf(6, 0, 2, 77)]
+    array = phasmid_array.Array(3)
+    result = array.run(words, [], 20)
+    assert [t.pes[1].rf[5] for t in array.tiles] == [0, 0, 0, -9, 0, 0, 0, 0]
+    assert array.tiles[6].pes[0].rf[2] == 77
+    # the PERIOD word reached every tile while it ran
+    assert result.tile_err == [phasmid_array.ERR_WRITE_RUNNING] * 8
+    assert all(t.period == 32 for t in array.tiles)
+    # tile k starts k cycles after tile 0
+    assert [t.slot for t in array.tiles] == [(17 - k) % 32 for k in range(8)]
+    array.run([(20, ops.cfg_command(ops.CFG_CLRERR))], [], 10)
+    assert [t.err for t in array.tiles] == [0] * 8
