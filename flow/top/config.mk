@@ -1,0 +1,119 @@
+# phasmid_top on asap7: eight hardened tiles over a strip of seven SRAMs
+
+TOP_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(TOP_DIR)/../..)
+COMMON_DIR := $(PROJECT_DIR)/flow/common
+
+export DESIGN_NAME = phasmid_top
+export DESIGN_NICKNAME ?= phasmid_top
+export PLATFORM = asap7
+
+# Design
+# The tile is a hardened block, so synthesis sees only its ports.
+export VERILOG_FILES ?= $(PROJECT_DIR)/rtl/phasmid_top.sv \
+                        $(addprefix $(PROJECT_DIR)/rtl/, \
+                          apb_regs.sv cmd_cdc.sv core_ctrl.sv cfg_tx.sv coef_ld.sv \
+                          in_wr.sv feeder.sv feed_strip.sv collector.sv out_rd.sv \
+                          sram_256x128.sv sram_256x64.sv clock_gate.sv sync_2ff.sv \
+                          reset_sync.sv phasmid_tile.sv)
+export SYNTH_BLACKBOXES = phasmid_tile
+export SDC_FILE = $(PROJECT_DIR)/constraints/phasmid_top.sdc
+export CONSTRAINTS_SDC = $(SDC_FILE)
+
+# Macros
+# The tile's views come from its own run. TILE_VIEWS may point elsewhere
+# while that run has not written them yet.
+export TILE_VIEWS ?= $(PROJECT_DIR)/build/phasmid_tile/views
+SRAM_MASTERS = fakeram_256x128 fakeram_256x64
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAM_MASTERS),$(PLATFORM_DIR)/lef/$(sram).lef) \
+                         $(TILE_VIEWS)/phasmid_tile.lef
+SRAM_LIBS = $(foreach sram,$(SRAM_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib)
+export ADDITIONAL_LIBS = $(SRAM_LIBS) $(TILE_VIEWS)/phasmid_tile_ss.lib
+
+# Libraries
+# Synthesis and placement time the slow corner. The first Vt named gives
+# flops, ties, taps and clock buffers. The SRAMs have one view, which serves
+# both corners.
+export ASAP7_USE_VT = LVT RVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TILE_VIEWS)/phasmid_tile_ss.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TILE_VIEWS)/phasmid_tile_ff.lib
+
+# Cells barred
+# Every flop must have a scan twin of the same output, so DFFHQx4 (Q only)
+# goes, as do flops with an asynchronous reset or a falling edge, and latches.
+# The platform sets this list without ?=, hence override.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* SDFL* \
+                                 DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+
+# Floorplan
+# The die is the tile row with its channels and end columns, over the SRAM
+# strip (derivation in the run record). Tiles fill the core's north edge.
+export TILE_CHANNEL = 5.04
+export END_COLUMN = 10.08
+export STRIP_CHANNEL = 5.04
+export DIE_AREA = 0 0 435.6 244.632
+export CORE_AREA = 1.08 1.08 434.484 243.54
+
+# SRAM strip
+# Every SRAM stands upright on the strip's south band with its pins facing
+# the logic that uses it. Host logic fills HOST_WIDTH at the west edge, in
+# front of the coefficient store. The input SRAMs follow as two facing pairs
+# and the output SRAMs as one facing pair under the last tile, each pair
+# around a logic column of SRAM_COLUMN.
+export SOUTH_BAND = 5.4
+export HOST_WIDTH = 18.36
+export SRAM_COLUMN = 19.98
+export COEFFICIENT_STORE = *coef*
+export MACRO_PLACEMENT_TCL = $(TOP_DIR)/macros.tcl
+
+# Rows, and the macro placer's soft halos, stop this far short of a macro.
+export SRAM_ROW_HALO = 1.08 0.54
+export MACRO_PLACE_HALO = $(SRAM_ROW_HALO)
+export TAPCELL_TCL = $(TOP_DIR)/tapcell.tcl
+
+# Power grid
+# Each rail's bumps sit on a 50 um grid, the two rails 25 um apart in both
+# directions, starting at BUMP_ORIGIN for VDD.
+export PDN_TCL = $(TOP_DIR)/pdn.tcl
+export BUMP_PITCH = 50
+export BUMP_ORIGIN = 12.5 12.5
+export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/layer_rc.tcl
+
+# Pins after the grid
+# West edge, south to north. The streams sit on the south edge under their
+# SRAMs, in the neighbours' bit order west to east.
+export POST_PDN_TCL = $(TOP_DIR)/pins.tcl
+export PIN_WEST = scan_in scan_out scan_en test_mode presetn pclk \
+                  apb_paddr apb_psel apb_penable apb_pwrite apb_pwdata \
+                  apb_prdata apb_pready apb_pslverr irq rst_n clk
+export PIN_WEST_LAYERS = M4 M6
+export PIN_SOUTH_INPUT = in_valid in_ready in_first in_last in_data
+export PIN_SOUTH_OUTPUT = out_valid out_ready out_first out_last out_data
+export PIN_SOUTH_LAYER = M5
+
+# Scan flops after the floorplan
+export POST_FLOORPLAN_TCL = $(COMMON_DIR)/scan_swap.tcl
+export SCAN_ENABLE_PORT = scan_en
+
+# Layers
+# M8 and M9 carry only the supply mesh.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M5
+
+# Placement
+# The strip is far below the density target, so cells gather at the SRAM
+# pins and the tile feed pins that pull them.
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export TNS_END_PERCENT = 100
+
+# Scan chains after global placement
+# Eight clk chains, one through each tile's pair, and one pclk chain.
+export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/scan_stitch.tcl
+export SCAN_CHAINS = 9
+export SCAN_BAND = 5.4
+export SCAN_PORT_BUFFER = BUFx3_ASAP7_75t_L
