@@ -670,7 +670,9 @@ Minimum reset lengths:
      - synchronizer, handshake request
 
 A core reset alone loses every block in flight and the core side of any
-command in flight; an access that ends with ``apb_pslverr`` for that reason
+command in flight that it has not yet acknowledged. A command acknowledged
+before the reset completes normally with its response, because the
+response registers are not reset; an access that ends with ``apb_pslverr`` for that reason
 may have written the coefficient store. An APB reset alone clears the APB
 registers and drops the request; the core finishes a command that it had
 already taken.

@@ -154,6 +154,16 @@ module cmd_cdc (
     .q   (c_req_synced)
   );
 
+  // Response registers
+  // They have no reset: a core reset can land while the acknowledge is
+  // still crossing into pclk, and the response must stay as acknowledged.
+  always_ff @(posedge clk) begin
+    if (c_valid && cmd_done) begin
+      c_error <= cmd_error;
+      c_rdata <= cmd_rdata;
+    end
+  end
+
   // clk side of the handshake
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -164,8 +174,6 @@ module cmd_cdc (
       c_write <= 1'b0;
       c_addr <= '0;
       c_data <= '0;
-      c_error <= 1'b0;
-      c_rdata <= '0;
     end else begin
       if (c_req_synced && !c_valid && !c_respond && !c_ack) begin
         c_valid <= 1'b1;
@@ -185,8 +193,6 @@ module cmd_cdc (
         c_valid <= 1'b0;
         c_dropped <= 1'b0;
         c_respond <= c_req_synced && !c_dropped;
-        c_error <= cmd_error;
-        c_rdata <= cmd_rdata;
       end
 
       // The acknowledge rises a cycle after the response registers and the
