@@ -1,0 +1,316 @@
+Verification plan
+=================
+
+The top-level testbench drives ``phasmid_top`` through its ports only, the
+way the channel estimator, the demapper and the host would. Every
+expectation comes from the specification, the interface specification and
+the Python reference model, never from the RTL. The bench is self-checking:
+a run ends with ``BENCH PASS`` as its last line only when every check held,
+and prints ``BENCH FAIL`` with a reason at each mismatch.
+
+Testbench
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Module
+     - Role
+   * - ``tb/phasmid_tb.sv``
+     - ``phasmid_tb``
+     - clocks, resets, the design, monitors and scoreboard, the twelve runs
+   * - ``tb/apb_master.sv``
+     - ``apb_master``
+     - APB requester, one access at a time, dropped when ``presetn`` falls
+   * - ``tb/stream_source.sv``
+     - ``stream_source``
+     - input stream, plays words from a vector file with random idle cycles
+   * - ``tb/stream_sink.sv``
+     - ``stream_sink``
+     - output stream, ready always, at random, or one cycle in 32
+
+``clk`` runs at the period given by ``+period_ns`` (1.176 ns by default) and
+``pclk`` at 10 ns with a random phase, so the two never keep one alignment
+from run to run. ``+seed=N`` picks another phase (and, in Verilator, other
+random stimulus). Reset edges are
+placed at least 0.15 ns away from either clock's rising edge, so that the
+bench's own two-flop models of the reset synchronizers see each edge in the
+same cycle as the design. Resets are applied at the specification's minimum
+length, which at these periods is 40 ns for both (four ``pclk`` cycles).
+
+The scoreboard follows blocks, not words. A block whose ``in_last`` is taken
+with no core reset since its header is expected at the output, in order, as
+exactly its rows between ``out_first`` and ``out_last``. When the core's
+ports close for a reset, the expected blocks are dropped, since the
+specification says that a core reset loses every block in flight, and the
+next output row must carry ``out_first``.
+
+Checks in every run
+~~~~~~~~~~~~~~~~~~~
+
+- While ``rst_n`` is synchronized low, and for one cycle after the
+  synchronized release, ``in_ready`` and ``out_valid`` are low. The same
+  holds for ``apb_pready`` and ``presetn`` in the ``pclk`` domain.
+- A word offered on the output stream and not taken stays on the port
+  unchanged until it is taken, except where a core reset closes the port.
+- Every output row lies inside a block, a block opens with ``out_first``
+  and closes with ``out_last`` on exactly its last expected row, and each
+  row equals the model's row bit for bit.
+- ``in_ready``, ``out_valid``, ``apb_pready`` and ``irq`` are never unknown
+  once the resets have acted, and an offered output word has no unknown
+  bit.
+- Every APB access completes within 2000 ``pclk`` cycles, with known
+  ``apb_pslverr`` and read data.
+- A watchdog ends a run that outlives its time with ``BENCH FAIL``.
+
+Runs
+----
+
+Each run is selected with ``+test=NAME``. The last column names the rows of
+the design review that the run covers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 60 16
+
+   * - Run
+     - What it checks
+     - Covers
+   * - ``workload``
+     - The MMSE configuration image, then back-to-back blocks of 96, 40, 96,
+       24 and 96 subcarriers with random channels over the full input
+       headroom and a different noise variance in each block. Every row is
+       bit-exact against the fixed-point kernel of the model that the image
+       names, and ``ERROR`` stays clear. The run prints
+       ``FIGURE cycles_per_subcarrier``, the largest gap between the first
+       rows of successive blocks divided by the later block's subcarriers
+       (the limit is 32). It keeps the array busy, so its activity is used
+       for power.
+     - R1, R2, R3
+   * - ``slow_sink``
+     - The same image with a sink that takes one row in 32 cycles, so the
+       collector and the streamer share the output SRAM ports for the whole
+       run. Besides two random blocks, one block has full-scale inputs
+       outside the headroom, one a zero channel with zero noise variance
+       (zero pivot, so a zero divisor), and one a weak channel with a
+       negative noise variance, which makes the pivot negative.
+     - R3, R5
+   * - ``links``
+     - Tile 3 sends four values east in slots 0 to 3. Tile 4 reads each in
+       the one slot in which it stands (6 to 9), stages them and returns
+       them west, and tile 3 reads them in slots 14 to 17. A link that is a
+       cycle early or late changes the rows.
+     - R4
+   * - ``arith``
+     - Four small programs on tile 7 fed with edge values (full scale, zero,
+       rounding ties, segment boundaries), with a core reset between them:
+       accumulator saturation, product and output rounding, MUL, ADD, SUB,
+       SLA, SRA over 15 bits, MIN, MAX, LT, immediates, a register preload;
+       DIV with a zero divisor, negative operands and saturation, SQRT of
+       zero and of negative values; POLY over all segments; a divide issued
+       while the unit is busy and a POLY result meeting a divide result
+       (both set the slot-conflict bit).
+     - R5
+   * - ``reset_core``
+     - ``rst_n`` alone, ten times in mid-traffic, at each phase of a stream
+       transfer (input taken, input held, output taken, output held, idle).
+       After release the source either goes on with the rest of the broken
+       block, which the writer must drop, or offers the next header in the
+       first cycle. The first APB access after release is a ``PERIOD``
+       write, which either takes effect or is refused with no effect. The
+       array is then reprogrammed and every later block is exact. Dropping
+       words after a reset must not set the input framing error.
+     - R6, R7, R8, S2
+   * - ``reset_cross``
+     - ``rst_n`` in each ``clk`` cycle of a coefficient store write and of
+       a read (a core command, 69 positions), then a read in the first
+       ``pclk`` cycle after release. A command that completes has taken
+       effect and returns the row's data, a refused one changes nothing
+       but the row it may have written, and an unrelated row and the
+       ``pclk``-side registers are never disturbed.
+     - R7
+   * - ``reset_apb``
+     - ``presetn`` alone in each half ``pclk`` cycle of a coefficient store
+       write, while both streams run. In the first access after release and
+       those that follow, the APB registers read their reset values
+       (``IRQ_EN`` 0, ``PERIOD`` 31, ``WINDOW`` 1024), ``STATUS`` still
+       shows the array running, the row holds the old or the new value, and
+       no stream block is lost.
+     - R6, R7, S2
+   * - ``reset_both``
+     - Both resets together from a random state (random words on the
+       input, random APB accesses, no reset since time 0), and twice more
+       in mid-traffic. ``ID`` is read in the first cycle after release and
+       a header is offered there. Every block after each reset is exact.
+     - R6, R8
+   * - ``framing``
+     - Blocks with a count of 0, a count of 97, an early ``in_last``, a
+       late ``in_last`` and an ``in_first`` inside an open block, between
+       good blocks (one of 96 subcarriers). Each bad block is dropped and
+       sets ``ERROR`` bit 0, the new block after the inner ``in_first`` is
+       kept, and every good block is exact.
+     - R8, S3
+   * - ``run_control``
+     - While running, writes to ``PERIOD``, ``FEED``, ``LOAD`` and
+       ``CFG_HI`` of the kinds ``ALU_CTX``, ``SFU_CTX``, ``COEF``,
+       ``PERIOD`` and ``TAGCFG`` end with ``apb_pslverr``, leave the
+       registers as they were and change no result. STOP is issued while a
+       96-subcarrier block is fed: that block comes out whole before
+       ``STATUS`` shows the array stopped, no block starts while stopped,
+       and after START the next block cannot come out sooner than a whole
+       block's feeding time. START while running changes nothing.
+     - R9, S4
+   * - ``collector``
+     - Sixteen blocks of one subcarrier back to back at P = 32, with the
+       tags carried tile to tile over the eastbound links. Then one block
+       with a context that stages word 0 a second time in each period: the
+       collector drops the copies and sets ``ERROR`` bit 1, the rows stay
+       exact, and later blocks are exact with the bit clear.
+     - R10, S1
+   * - ``apb``
+     - Every register: values after reset (``PERIOD`` 31, ``WINDOW`` 1024,
+       ``FEED`` 0, ``CTRL`` and ``LOAD`` read 0), field widths, ignored
+       address bits 1:0, writes to ``ID``, ``STATUS`` and 0x034 ignored
+       without an error, refused unlisted addresses, all 64 ``FEED``
+       entries. ``irq`` follows ``ERROR`` and ``IRQ_EN`` after an input
+       framing error, and clears with it. Coefficient store rows are
+       written and read back, function 3 is loaded into every tile and
+       function 5 into tile 7 alone, and a POLY program on tiles 6 and 7
+       shows which tile holds which function.
+     - R9
+
+All twelve runs together take about 10 s in Verilator
+(``verilator --binary --timing``).
+
+Vectors
+-------
+
+``tests/cases/gen_cases.py`` writes every vector file from the reference
+model (``python3 tests/cases/gen_cases.py``, with a fixed seed, so the files
+are reproducible). It builds the small programs with the model's context
+and configuration word encoders, runs them in the model's array, and keeps
+a program only when its rows equal what the program was written to do.
+MMSE rows come from the model's fixed-point MMSE.
+
+A case is three files, all read with ``$readmemh`` and all opening with a
+line that names the command that wrote them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - One line holds
+   * - ``NAME.in.hex``
+     - an input word: ``in_last``, ``in_first`` and 128 data bits
+   * - ``NAME.blk.hex``
+     - a block: first input word, input words, first expected row, rows,
+       flags (bit 0 dropped by the writer, bit 1 rows not compared, bit 2
+       input framing error expected after the block)
+   * - ``NAME.out.hex``
+     - an expected row, word 0 of the result in bits 63:0
+   * - ``NAME.cfg.hex``
+     - an APB step of a program: operation, address, mask, data. Sections
+       end with an operation 0. The first section configures the array, a
+       second one holds checks for after the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Program
+     - Period
+     - What it does
+   * - ``mmse``
+     - 32
+     - the model's MMSE configuration image, which so far holds the front
+       end of the kernel (the scaled first Cholesky column and
+       conj(w0)), so the rows are checked against that
+   * - ``pass``
+     - 8
+     - tile 7 copies eight feed lanes (H, y and the noise variance) into its
+       result words
+   * - ``pass32``
+     - 32
+     - eight lanes travel from tile 0 to tile 7 over the eastbound links,
+       with their tag, and tile 7 writes them out
+   * - ``links``
+     - 32
+     - the link timing pattern of the ``links`` run
+   * - ``arith_alu``, ``arith_cmp``, ``arith_div``, ``arith_poly``
+     - 32, 32, 64, 32
+     - the edge programs of the ``arith`` run
+   * - ``collector_bad``, ``collector_fix``
+     - 32
+     - add and remove the context that stages a second word 0
+   * - ``poly``
+     - 32
+     - coefficient rows, LOAD and the POLY program of the ``apb`` run
+
+Readings of the specification
+-----------------------------
+
+Where the documents leave a choice open, the bench takes the simplest
+reading:
+
+- The reset synchronizers have two flops, so a port closes in the second
+  cycle after its reset falls and opens in the third after it rises.
+- An output row holds result word 0 (lanes 0 to 3) in bits 63:0.
+- Bits outside a register's listed field are not compared.
+- Words dropped after a core reset, before the next ``in_first``, do not set
+  the input framing error.
+- The coefficient store keeps its rows through a core reset.
+- A command that completes without ``apb_pslverr`` has taken effect, and a
+  read that completes returns the addressed row.
+
+Faults seen to fail
+-------------------
+
+Each check was seen to fail on a copy of the RTL with one fault planted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Run
+     - First failure
+   * - ``in_ready`` not gated by the synchronized reset
+     - ``reset_core``
+     - ``in_ready`` high while the core is in reset
+   * - ``out_valid`` not gated
+     - ``reset_core``
+     - ``out_valid`` high while the core is in reset
+   * - ``apb_pready`` not gated
+     - ``reset_apb``
+     - ``apb_pready`` high while the APB side is in reset
+   * - a count of 97 taken as legal
+     - ``framing``
+     - ``ERROR`` bit 0 clear, then rows of the wrong block
+   * - ``out_first`` never set
+     - ``collector``
+     - output row outside a block
+   * - ``PERIOD`` writes taken while running
+     - ``run_control``
+     - write not refused, then changed rows
+   * - a second copy of a result word taken
+     - ``collector``
+     - rows of the stray-word block differ
+   * - one extra cycle on the westbound link input
+     - ``links``
+     - every row differs in word 0
+
+Running
+-------
+
+The vectors are rebuilt with ``python3 tests/cases/gen_cases.py`` and
+committed. From the project root, the bench is built with
+
+.. code-block:: sh
+
+   verilator --binary --timing --top phasmid_tb -o phasmid_tb \
+       rtl/*.sv rtl/macro/*.sv tb/models/*.sv tb/apb_master.sv \
+       tb/stream_source.sv tb/stream_sink.sv tb/phasmid_tb.sv
+
+and each run is ``obj_dir/phasmid_tb +test=NAME +period_ns=1.176``. The
+team's simulator runs the same files in four states, with a random start
+state for ``reset_both``; tools/ gives its command. Open items stand in
+``tb/pending``.
