@@ -74,7 +74,7 @@ First review
      - The ``pclk``-side core-in-reset flag ends accesses with
        ``apb_pslverr`` and holds requests until the acknowledge is low;
        minimum reset lengths are specified.
-     - ``reset_core`` (reset in each cycle of a crossing, access right
+     - ``reset_cross`` (reset in each cycle of a crossing, access right
        after release)
    * - R8
      - A core reset in mid-block makes the writer take y as a header; an
@@ -89,13 +89,13 @@ First review
      - serious
      - Schedule writes are refused with ``apb_pslverr`` while the array
        runs; start and stop act at block boundaries.
-     - ``running``
+     - ``run_control``
    * - R10
      - One extra result word misframes every later output row.
      - serious
      - Subcarriers carry a valid bit and tag; the collector writes by tag,
        checks arrivals and closes a block at the end of its window.
-     - ``extra_word``
+     - ``collector``
    * - R11
      - With the die exactly eight tiles and seven channels wide, tile 0's
        west pins and tile 7's east pins cannot be reached.
@@ -136,7 +136,7 @@ Second review
      - serious
      - The feeder reserves output rows when it starts a block, and the
        tag is the reserved row number.
-     - ``extra_word`` (one-subcarrier blocks back to back)
+     - ``collector`` (one-subcarrier blocks back to back)
    * - S2
      - The asynchronous assertion of a reset changes ``apb_pready``,
        ``in_ready`` and ``out_valid`` in mid-cycle while the neighbours
@@ -161,7 +161,7 @@ Second review
      - On STOP the feeder finishes its block and starts no other; the top
        sends STOP to the tiles after the collector has closed every
        started block.
-     - ``running``
+     - ``run_control``
    * - S5
      - The link hold budget of 30 ps leaves out the derates of the
        neighbour's tree and of the trunk that two tiles do not share (up to
