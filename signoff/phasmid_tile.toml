@@ -2,9 +2,9 @@ include = "signoff/phasmid_tile.limits.toml"
 design = "designs/phasmid_tile.json"
 
 [files]
-synth = "build/phasmid_tile/synth.v"
-def = "build/phasmid_tile/final.def"
-gds = "build/phasmid_tile/final.gds"
+synth = "build/flow/results/asap7/phasmid_tile/base/1_2_yosys.v"
+def = "build/flow/results/asap7/phasmid_tile/base/6_final.def"
+gds = "build/flow/results/asap7/phasmid_tile/base/6_final.gds"
 
 [[mode]]
 name = "func"

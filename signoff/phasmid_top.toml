@@ -2,9 +2,9 @@ include = "signoff/phasmid_top.limits.toml"
 design = "designs/phasmid_top.json"
 
 [files]
-synth = "build/phasmid_top/synth.v"
-def = "build/phasmid_top/final.def"
-gds = "build/phasmid_top/final.gds"
+synth = "build/flow/results/asap7/phasmid_top/base/1_2_yosys.v"
+def = "build/flow/results/asap7/phasmid_top/base/6_final.def"
+gds = "build/flow/results/asap7/phasmid_top/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -33,3 +33,39 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after floorplan and chains stitched after global placement"
+
+# Interrupt, in the pclk domain with the APB
+[[timing.port]]
+name = "irq"
+modes = ["func"]
+output_ns = [0.0, 4.5]
+load_ff = 5.0
+
+# Scan ports: the tester's 40% of a cycle of the chain's clock
+[[timing.port]]
+name = "scan_*"
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# Clocks, resets, scan enable and test mode
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# Shift mode: every port keeps at least the input stream's budget
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.42]
+output_ns = [0.0, 0.42]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# Bumps on M9, each rail on a 50 um grid, the rails offset by 25 um
+[power]
+sources.VDD = [["M9", 12.5, 12.5], ["M9", 12.5, 62.5], ["M9", 12.5, 112.5], ["M9", 12.5, 162.5], ["M9", 12.5, 212.5], ["M9", 62.5, 12.5], ["M9", 62.5, 62.5], ["M9", 62.5, 112.5], ["M9", 62.5, 162.5], ["M9", 62.5, 212.5], ["M9", 112.5, 12.5], ["M9", 112.5, 62.5], ["M9", 112.5, 112.5], ["M9", 112.5, 162.5], ["M9", 112.5, 212.5], ["M9", 162.5, 12.5], ["M9", 162.5, 62.5], ["M9", 162.5, 112.5], ["M9", 162.5, 162.5], ["M9", 162.5, 212.5], ["M9", 212.5, 12.5], ["M9", 212.5, 62.5], ["M9", 212.5, 112.5], ["M9", 212.5, 162.5], ["M9", 212.5, 212.5], ["M9", 262.5, 12.5], ["M9", 262.5, 62.5], ["M9", 262.5, 112.5], ["M9", 262.5, 162.5], ["M9", 262.5, 212.5], ["M9", 312.5, 12.5], ["M9", 312.5, 62.5], ["M9", 312.5, 112.5], ["M9", 312.5, 162.5], ["M9", 312.5, 212.5], ["M9", 362.5, 12.5], ["M9", 362.5, 62.5], ["M9", 362.5, 112.5], ["M9", 362.5, 162.5], ["M9", 362.5, 212.5], ["M9", 412.5, 12.5], ["M9", 412.5, 62.5], ["M9", 412.5, 112.5], ["M9", 412.5, 162.5], ["M9", 412.5, 212.5]]
+sources.VSS = [["M9", 37.5, 37.5], ["M9", 37.5, 87.5], ["M9", 37.5, 137.5], ["M9", 37.5, 187.5], ["M9", 37.5, 237.5], ["M9", 87.5, 37.5], ["M9", 87.5, 87.5], ["M9", 87.5, 137.5], ["M9", 87.5, 187.5], ["M9", 87.5, 237.5], ["M9", 137.5, 37.5], ["M9", 137.5, 87.5], ["M9", 137.5, 137.5], ["M9", 137.5, 187.5], ["M9", 137.5, 237.5], ["M9", 187.5, 37.5], ["M9", 187.5, 87.5], ["M9", 187.5, 137.5], ["M9", 187.5, 187.5], ["M9", 187.5, 237.5], ["M9", 237.5, 37.5], ["M9", 237.5, 87.5], ["M9", 237.5, 137.5], ["M9", 237.5, 187.5], ["M9", 237.5, 237.5], ["M9", 287.5, 37.5], ["M9", 287.5, 87.5], ["M9", 287.5, 137.5], ["M9", 287.5, 187.5], ["M9", 287.5, 237.5], ["M9", 337.5, 37.5], ["M9", 337.5, 87.5], ["M9", 337.5, 137.5], ["M9", 337.5, 187.5], ["M9", 337.5, 237.5], ["M9", 387.5, 37.5], ["M9", 387.5, 87.5], ["M9", 387.5, 137.5], ["M9", 387.5, 187.5], ["M9", 387.5, 237.5]]
