@@ -307,7 +307,7 @@ module collector #(
   assign reserve_row = reserve_pointer[7:0];
 
   // output buffer, word 0 and word 1 of each row
-  // The streamer issues no read while write_busy is high.
+  // The streamer starts no read while write_busy is high.
   sram_256x64 u_word0 (
     .clk       (clk),
     .test_mode (test_mode),

@@ -1,5 +1,5 @@
 // The output streamer reads closed rows in order and sends them through an
-// output register with one holding register behind it. A read is issued only
+// output register with one holding register behind it. A read is started only
 // while at most one of the two registers and the read in flight is taken, so
 // out_ready never reaches the SRAM. Block boundaries come from the count of
 // the oldest block not yet read, words that never arrived are sent as zero,
@@ -50,7 +50,7 @@ module out_rd (
   logic         hold_clock;
   logic         main_clock;
 
-  // read issue
+  // read request
   assign room = !(main_valid && hold_valid) && !(pending && (main_valid || hold_valid));
   assign read_enable = read_pointer != close_pointer && !write_busy && room;
   assign read_row = read_pointer[7:0];
@@ -86,7 +86,7 @@ module out_rd (
 
   // output and holding registers
   // Both sit behind clock gates. The holding register takes every row that
-  // lands, which is safe because a read is never issued while it is full,
+  // lands, which is safe because no read is started while it is full,
   // so out_ready reaches only the output register's gate and the two valid
   // flops.
   assign out_valid = main_valid && !port_rst;

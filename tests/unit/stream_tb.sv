@@ -421,7 +421,7 @@ module stream_tb;
   logic         start_seen = 1'b0;
   bit           tile_running = 0;
   int           tile_slot = 0;
-  logic         feed0_valid;
+  logic         feed0_valid = 1'b0;
   logic [7:0]   feed0_tag;
   logic [175:0] feed0_data;
   always @(posedge clk) begin
@@ -457,6 +457,12 @@ module stream_tb;
   bit                in_flight[256];
   longint            period_starts[$];
   bit                period_valids[$];
+  always @(posedge clk) begin
+    if (!rst && !tile_running && feed0_valid === 1'b1) begin
+      fail("feed word before the START word");
+    end
+  end
+
   always @(posedge clk) begin
     automatic int slot = tile_slot;
     automatic int row;
@@ -742,7 +748,8 @@ module stream_tb;
     begin
       int errors_before;
       int zeros_before;
-      int refused = 0;
+      int refused;
+      refused = 0;
       for (int offset = -6; offset <= 10; offset++) begin
         errors_before = seen_err_collect;
         zeros_before = zero_rows;
@@ -786,11 +793,13 @@ module stream_tb;
     drain("P = 8, one-subcarrier blocks");
     $display("one-subcarrier blocks at P = 8: %0d bubbles", bubbles_since(first_period));
 
-    // reset in mid-traffic, then run again
+    // reset in mid-traffic with rows waiting at the output, then run again,
+    // with run_feed raised well ahead of the START word
+    sink_mode = 1;
     for (int block = 0; block < 4; block++) begin
       good_block(12);
     end
-    repeat (700) @(posedge clk);
+    repeat (1500) @(posedge clk);
     port_rst <= 1'b1;
     @(posedge clk);
     rst <= 1'b1;
@@ -801,16 +810,17 @@ module stream_tb;
     strays.delete();
     in_flight = '{default: 1'b0};
     tile_running = 0;
-    run_feed <= 1'b0;
+    sink_mode = 0;
     rst <= 1'b0;
     @(posedge clk);
     port_rst <= 1'b0;
     write_table(16, 0);
-    start_array();
     first_block = block_times.size();
     for (int block = 0; block < 4; block++) begin
       good_block(6);
     end
+    repeat (300) @(posedge clk);
+    start_array();
     drain("after reset");
     if (block_times.size() - first_block != 4) begin
       fail("blocks after reset do not start with out_first");
