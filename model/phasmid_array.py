@@ -342,8 +342,9 @@ class Array:
                 b = self.source(tile, pe, ctx.b_kind, b_idx)
             if ctx.op in ops.ACC_OPS:
                 term = ops.mac_term(ctx.op, a, b, ctx.psh)
-                pe.acc = ops.acc_update(ctx.op, pe.acc, term, ctx.clr and off == 0)
-                if off != ctx.len_m1:
+                first, last = ops.group_bounds(ctx.grp, off, ctx.len_m1)
+                pe.acc = ops.acc_update(ctx.op, pe.acc, term, ctx.clr and first)
+                if not last:
                     continue
             value = ops.alu_result(ctx.op, a, b, ctx.osh, pe.acc)
             if value is None or ctx.d_kind in (ops.DST_NONE, 6, 7):

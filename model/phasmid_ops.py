@@ -137,7 +137,8 @@ ALU_FIELDS = [("en", 0, 1, False), ("start", 1, 6, False), ("len_m1", 7, 4, Fals
               ("a_step", 22, 2, False), ("b_kind", 24, 3, False), ("b_idx", 27, 4, False),
               ("b_step", 31, 2, False), ("d_kind", 33, 3, False), ("d_pe", 36, 2, False),
               ("d_idx", 38, 3, False), ("d_step", 41, 2, False), ("psh", 43, 3, False),
-              ("osh", 46, 5, False), ("clr", 51, 1, False), ("imm", 52, 12, True)]
+              ("osh", 46, 5, False), ("clr", 51, 1, False), ("grp", 52, 2, False),
+              ("imm", 54, 10, True)]
 
 SFU_FIELDS = [("en", 0, 1, False), ("start", 1, 6, False), ("len_m1", 7, 4, False),
               ("op", 11, 2, False), ("ds", 13, 5, False)]
@@ -188,6 +189,7 @@ class AluContext:
     psh: int = 0
     osh: int = 0
     clr: int = 0
+    grp: int = 0
     imm: int = 0
 
     def encode(self):
@@ -265,3 +267,11 @@ def cfg_tagcfg(tile, tag_slot, tag_src):
 
 def cfg_command(kind, tile=0, broadcast=True):
     return ConfigWord(kind, tile, int(broadcast)).encode()
+
+
+def group_bounds(grp, off, len_m1):
+    """First and last term of an accumulate group at offset off."""
+    if grp == 0:
+        return off == 0, off == len_m1
+    size = 1 << grp
+    return off % size == 0, off % size == size - 1 or off == len_m1

@@ -114,17 +114,18 @@ def test_poly_segments():
 def test_alu_context_fields():
     ctx = AluContext(en=1, start=33, len_m1=15, op=ops.MSU, a_kind=ops.SRC_WEST, a_idx=9,
                      a_step=3, b_kind=ops.SRC_IMM, b_idx=14, b_step=2, d_kind=ops.DST_RES,
-                     d_pe=2, d_idx=5, d_step=1, psh=7, osh=31, clr=1, imm=-2048)
+                     d_pe=2, d_idx=5, d_step=1, psh=7, osh=31, clr=1, grp=2, imm=-512)
     word = ctx.encode()
     assert word & 1 == 1
     assert (word >> 1) & 63 == 33
     assert (word >> 11) & 15 == ops.MSU
     assert (word >> 46) & 31 == 31
-    assert word >> 52 == 0x800
+    assert (word >> 52) & 3 == 2
+    assert word >> 54 == 0x200
     assert AluContext.decode(word) == ctx
-    assert AluContext(imm=-1).encode() >> 52 == 0xFFF
+    assert AluContext(imm=-1).encode() >> 54 == 0x3FF
     with pytest.raises(ValueError):
-        AluContext(imm=2048).encode()
+        AluContext(imm=512).encode()
 
 
 def test_sfu_and_config_words():

@@ -352,7 +352,7 @@ def pipe_kernel():
 def stray_word():
     """A context that stages word 0 a second time, late in the period."""
     extra = dict(start=PIPE_STARTS[7] + 14, len_m1=0, op=ops.MOV, a_kind=ops.SRC_IMM,
-                 d_kind=ops.DST_RES, d_idx=3, imm=0x5A5)
+                 d_kind=ops.DST_RES, d_idx=3, imm=0x1A5)
     return alu(7, 2, 0, **extra), alu(7, 2, 0, **dict(extra, en=0))
 
 
@@ -417,9 +417,9 @@ def arith_cmp_kernel():
     words += alu(7, 0, 2, start=6, op=ops.SRA, a_kind=ops.SRC_FEED, a_idx=3,
                  d_kind=ops.DST_RES, d_idx=4, osh=17)
     words += alu(7, 1, 1, start=7, op=ops.MOV, a_kind=ops.SRC_IMM,
-                 d_kind=ops.DST_RES, d_idx=5, imm=-2048)
+                 d_kind=ops.DST_RES, d_idx=5, imm=-512)
     words += alu(7, 2, 1, start=8, op=ops.MUL, a_kind=ops.SRC_FEED, a_idx=4,
-                 b_kind=ops.SRC_IMM, d_kind=ops.DST_RES, d_idx=6, osh=11, imm=-1365)
+                 b_kind=ops.SRC_IMM, d_kind=ops.DST_RES, d_idx=6, osh=11, imm=-341)
     words += alu(7, 2, 2, start=9, op=ops.SUB, a_kind=ops.SRC_RF, a_idx=5,
                  b_kind=ops.SRC_FEED, b_idx=5, d_kind=ops.DST_RES, d_idx=7)
     return Kernel(words, 32, feed_table)
@@ -467,7 +467,7 @@ def arith_poly_kernel():
     words = tagcfg(7, 0, 0)
     words += alu(7, 0, 0, **mov(ops.SRC_FEED, 0, 1, ops.DST_SFU, 0, 0, 0, 4))
     words += alu(7, 0, 1, **mov(ops.SRC_FEED, 4, 1, ops.DST_SFU, 0, 0, 8, 4))
-    words += alu(7, 1, 0, start=0, op=ops.MOV, a_kind=ops.SRC_IMM, d_kind=ops.DST_SFU, d_idx=1, imm=1234)
+    words += alu(7, 1, 0, start=0, op=ops.MOV, a_kind=ops.SRC_IMM, d_kind=ops.DST_SFU, d_idx=1, imm=411)
     words += sfu(7, 0, start=6, len_m1=3, op=ops.SFU_POLY)
     words += sfu(7, 1, start=14, len_m1=3, op=ops.SFU_POLY)
     words += sfu(7, 2, start=10, op=ops.SFU_DIV, ds=4)
@@ -818,7 +818,7 @@ def make_mmse_cases(rng):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--seed", type=int, default=20240611)
+    parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
     rng = random.Random(args.seed)
     make_pass_cases(rng)
