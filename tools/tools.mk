@@ -20,10 +20,11 @@ reports = $(FLOW_WORK)/reports/$(PLATFORM_NAME)/$(call design_name,$(1))/base
 
 # The stock flow on laypnr. Its Yosys step never runs, because gatesyn
 # writes 1_2_yosys.v and 1_2_yosys.sdc and -o marks both as up to date.
+# The flow's repair hooks take their hold repair from hold_repair.tcl.
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES) \
-	OPENROAD_EXE=$(LAYPNR) \
+	OPENROAD_EXE=$(LAYPNR) HOLD_REPAIR_TCL=$(CURDIR)/tools/hold_repair.tcl \
 	-o $(call results,$(1))/1_2_yosys.v -o $(call results,$(1))/1_2_yosys.sdc
 
 # Synthesis
@@ -38,16 +39,29 @@ synth-%:
 		|| (tail -20 $(call logs,$*)/1_2_yosys.log; exit 1)
 
 # Layout stages: floorplan-tile, gp-tile (global placement), place-tile
-# (detailed placement and its timing repair), cts-tile
-.PHONY: floorplan-% gp-% place-% cts-%
+# (detailed placement), cts-tile, grt-tile (global route and its repair),
+# route-tile (detailed route)
+.PHONY: floorplan-% gp-% place-% cts-% grt-% route-%
 floorplan-%:
 	$(call orfs,$*) floorplan
 gp-%:
 	$(call orfs,$*) 3_3_place_gp
 place-%:
-	$(call orfs,$*) place place_repair_timing
+	$(call orfs,$*) place
 cts-%:
 	$(call orfs,$*) cts
+grt-%:
+	$(call orfs,$*) grt
+route-%:
+	$(call orfs,$*) route
+
+# ECO round on the routed database (5_3_fillcell to 5_route), then the
+# finishing steps and the GDS
+.PHONY: eco-% final-%
+eco-%:
+	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+final-%:
+	$(call orfs,$*) finish
 
 # DEF and netlist of a stage (STAGE=3_3_place_gp), which open tools can read
 STAGE ?= 3_3_place_gp
@@ -55,6 +69,18 @@ STAGE ?= 3_3_place_gp
 views-%:
 	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl \
 		STAGE=$(STAGE) RUN_LOG_NAME_STEM=$(STAGE)_views
+
+# Abstract and timing views of a level for the level above, from its latest
+# stage, one session a corner. They go beside the flow's work folder, in
+# ../DESIGN/views, where the top's config.mk looks for them.
+views_dir = $(abspath $(FLOW_WORK)/../$(call design_name,$(1))/views)
+.PHONY: abstract-%
+abstract-%:
+	for corner in slow typical fast; do \
+		$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/common/write_abstract.tcl \
+			VIEW_CORNER=$$corner VIEWS_DIR=$(call views_dir,$*) RUN_LOG_NAME_STEM=abstract_$$corner \
+			|| exit 1; \
+	done
 
 # Layout checks: the constraints of every mode in laypnr, then the floorplan
 CHECK_MODES ?= func shift flow
@@ -92,10 +118,12 @@ eqcheck-%: views-%
 		tools/eqcheck.yaml.in > $(call eqcheck_dir,$*)/job.yaml
 	cd $(call eqcheck_dir,$*) && $(EQCHECK) --config job.yaml
 
-# CI's layout part: synthesis, global placement, its checks and equivalence
-.PHONY: ci-layout-%
-ci-layout-%:
+# CI's layout part: synthesis, global placement and its checks, then for the
+# main partition equivalence
+.PHONY: ci-place-% ci-layout-%
+ci-place-%:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) synth-$*
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) gp-$*
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) check-$* STAGE=3_3_place_gp
+ci-layout-%: ci-place-%
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) eqcheck-$* STAGE=3_3_place_gp
