@@ -33,6 +33,13 @@ if {$mode eq "func"} {
 } elseif {$mode eq "shift"} {
   # In shift every flop takes its scan input and every clock gate is open.
   set_case_analysis 1 [get_ports {scan_en test_mode}]
+} else {
+  # The flow's mode leaves both free so that repair sees the shift paths,
+  # but neither changes while the core clock runs at speed. The tester
+  # switches them between shift and capture, nanoseconds away from any
+  # edge, so their hold checks at the core period are dropped here. Kept,
+  # they made 2,064 of the 2,392 hold endpoints after the tree.
+  set_false_path -hold -from [get_ports {scan_en test_mode}]
 }
 
 # Port groups
@@ -43,9 +50,14 @@ set strip_outputs [get_ports {tile_err[*] scan_out[*]}]
 
 # Drivers and loads
 # A neighbour's input buffer sits behind 5 um of channel (about 1 fF of
-# wire). Wires to the strip are longer and get 5 fF.
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [concat $link_inputs $strip_inputs]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports clk]
+# wire). Wires to the strip are longer and get 5 fF. The timing views for
+# the top are written without drivers (::timing_view), because the model
+# would count a driver's delay into every arc from its port, 25 ps for the
+# clock. The top times its own drivers.
+if {![info exists ::timing_view]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [concat $link_inputs $strip_inputs]
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports clk]
+}
 set_load 2 $link_outputs
 set_load 5 $strip_outputs
 

@@ -27,6 +27,7 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
 
 # Cells barred
 # Every flop must have a scan twin of the same output, so DFFHQx4 (Q only)
@@ -36,13 +37,15 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* SDFL* \
                                  DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
 
 # Floorplan
-# The die is 1:3, and its core is 850 sites by 518 rows (45.90 x 139.86 um),
-# 0.54 um inside each edge. It is sized so that the cells and taps measured
-# after the clock tree and its repair (3,719 um2) fill 58% of it.
-export TILE_WIDTH = 46.98
-export TILE_HEIGHT = 140.94
+# The die is 1:3, and its core is 838 sites by 511 rows (45.252 x 137.97 um),
+# 0.54 um inside the die on three sides. Cells and taps of the routed block
+# (3,621 um2) fill 58% of it. The width is a whole number of M5 pitches
+# (966 x 48 nm), so that every copy in the top's row has its south pins on
+# the top's M5 tracks.
+export TILE_WIDTH = 46.368
+export TILE_HEIGHT = 139.05
 export DIE_AREA = 0 0 $(TILE_WIDTH) $(TILE_HEIGHT)
-export CORE_AREA = 0.54 0.54 46.44 140.40
+export CORE_AREA = 0.54 0.54 45.792 138.51
 export PDN_TCL = $(COMMON_DIR)/pdn.tcl
 export TAPCELL_TCL = $(COMMON_DIR)/tapcell.tcl
 
@@ -91,7 +94,6 @@ export SCAN_CHAINS = 2
 export SCAN_BAND = 2.7
 export SCAN_PORT_BUFFER = BUFx3_ASAP7_75t_L
 export TNS_END_PERCENT = 100
-export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(COMMON_DIR)/dont_use.tcl
 
 # Clock tree
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
@@ -99,5 +101,12 @@ export PRE_CTS_TCL = $(COMMON_DIR)/cts_setup.tcl
 export POST_CTS_TCL = $(COMMON_DIR)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # Hold repair keeps 10 ps in hand, because hold inside a block reads a few
-# ps worse in the flat timing of the top than alone.
+# ps worse in the flat timing of the top than alone. It may use the kit's
+# delay cells, which the barred list keeps from every other step.
 export HOLD_SLACK_MARGIN = 10
+export HOLD_CELLS = HB*xp67_ASAP7_75t_*
+
+# Global route
+# The hook repairs on the global routes in place of the flow's own step.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/grt_repair.tcl

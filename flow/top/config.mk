@@ -21,9 +21,9 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/phasmid_top.sdc
 export CONSTRAINTS_SDC = $(SDC_FILE)
 
 # Macros
-# The tile's views come from its own run. TILE_VIEWS may point elsewhere
-# while that run has not written them yet.
-export TILE_VIEWS ?= $(PROJECT_DIR)/build/phasmid_tile/views
+# The tile's views come from its own run, which writes them beside the flow's
+# work folder (build/phasmid_tile/views for build/flow).
+export TILE_VIEWS ?= $(abspath $(WORK_HOME)/../phasmid_tile/views)
 SRAM_MASTERS = fakeram_256x128 fakeram_256x64
 export ADDITIONAL_LEFS = $(foreach sram,$(SRAM_MASTERS),$(PLATFORM_DIR)/lef/$(sram).lef) \
                          $(TILE_VIEWS)/phasmid_tile.lef
@@ -53,8 +53,8 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* SDFL* \
 export TILE_CHANNEL = 5.04
 export END_COLUMN = 10.08
 export STRIP_CHANNEL = 5.04
-export DIE_AREA = 0 0 435.6 244.632
-export CORE_AREA = 1.08 1.08 434.484 243.54
+export DIE_AREA = 0 0 426.384 241.11
+export CORE_AREA = 1.08 1.08 425.304 240.03
 
 # SRAM strip
 # Every SRAM stands upright on the strip's south band with its pins facing
@@ -92,6 +92,24 @@ export PIN_WEST_LAYERS = M4 M6
 export PIN_SOUTH_INPUT = in_valid in_ready in_first in_last in_data
 export PIN_SOUTH_OUTPUT = out_valid out_ready out_first out_last out_data
 export PIN_SOUTH_LAYER = M5
+
+# Targets held by the checks
+# The constraint check exempts the asynchronous inputs, which set_max_delay
+# alone bounds. Tiles sit at most 1.55 um below the north edge: the core's
+# 1.08 um margin, under one row of rounding (0.27 um) and under one step of
+# the 0.192 um pin grid.
+export ASYNC_INPUTS = rst_n presetn
+export TILE_MASTER = phasmid_tile
+export TILE_COUNT = 8
+export CHANNEL_LIMIT = 10
+export NORTH_MARGIN = 1.55
+export TOP_LAYER_LIMIT = M7
+export SUPPLY_PIN_LAYER = M9
+export MACRO_ORIENTATION = phasmid_tile:R0 fakeram_*:R0,MY
+export CLOCK_GATE_CELLS = ICG*
+export SCAN_DATA_PIN = SI
+export SCAN_ENABLE_PIN = SE
+export SYNC_FIRST_STAGE = *sync_q1*
 
 # Scan flops after the floorplan
 export POST_FLOORPLAN_TCL = $(COMMON_DIR)/scan_swap.tcl

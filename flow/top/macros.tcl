@@ -119,6 +119,26 @@ foreach tile $tile_row {
   set x [expr {$x + $tile_width + $channel}]
 }
 
+# Links between tiles
+# A net from one tile's edge to its neighbour's crosses only the channel,
+# where no cell may stand. A repair buffer on it would land in the strip and
+# turn the 5 um link into a detour down the tile's side, so these nets are
+# kept as they are.
+set links 0
+foreach tile $tile_row {
+  foreach iterm [$tile getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isOutputSignal]} continue
+    set loads [lsearch -all -inline -not -exact [$net getITerms] $iterm]
+    if {[llength $loads] == 1 && [[[lindex $loads 0] getInst] getMaster] eq $tile_master
+        && ![llength [$net getBTerms]]} {
+      $net setDoNotTouch 1
+      incr links
+    }
+  }
+}
+utl::info FLW 857 "$links nets between neighbouring tiles kept from repair."
+
 # Channels and end columns
 # One hard blockage covers the band of the tile row down to the strip, so no
 # cell lands in a channel, an end column or the channel above the strip. The

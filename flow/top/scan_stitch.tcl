@@ -177,7 +177,7 @@ lappend chains [snake [dict get $domains pclk] $band]
 # foreign to its clock: move that flop one place up.
 set chains [lmap members $chains {
   set last [lindex $members end]
-  if {[llength $last] == 1 && [string match *sync_q1* [$last getName]]} {
+  if {[llength $last] == 1 && [string match $::env(SYNC_FIRST_STAGE) [$last getName]]} {
     set members [lreplace $members end-1 end $last [lindex $members end-1]]
   }
   set members

@@ -1,0 +1,87 @@
+# ECO round on the routed block
+
+# The router's database (5_3_fillcell) is timed in the flow's mode on
+# extracted parasitics, repaired where it misses, and routed again where
+# cells changed. The result is 5_route, which the finishing steps read.
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
+
+set ::clock_tree_built 1
+read_sdc $::env(CONSTRAINTS_SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+set block [ord::get_db_block]
+set spef $::env(RESULTS_DIR)/5_4_eco.spef
+remove_fillers
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+read_spef $spef
+report_worst_slack -max
+report_worst_slack -min
+
+# Cells as routed
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+global_route -start_incremental
+repair_timing -setup -repair_tns $::env(TNS_END_PERCENT)
+
+# Hold with delay cells, as in the earlier steps
+unset_dont_use $::env(HOLD_CELLS)
+source $::env(HOLD_REPAIR_TCL)
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Only new and resized cells move
+set changed {}
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]
+      || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+
+# Nets whose pins changed or moved lose their wires
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq
+      [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+utl::info FLW 892 "[llength $changed] cells new or resized, [dict size $touched] nets to route again."
+
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+read_spef $spef
+report_worst_slack -max
+report_worst_slack -min
+write_db $::env(RESULTS_DIR)/5_route.odb
