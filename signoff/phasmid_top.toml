@@ -25,7 +25,7 @@ model = ["rtl/macro/fakeram_256x64.sv"]
 [[macro]]
 name = "phasmid_tile"
 lef = "build/phasmid_tile/views/phasmid_tile.lef"
-gds = "build/phasmid_tile/final.gds"
+gds = "build/flow/results/asap7/phasmid_tile/base/6_final.gds"
 lib = { slow = "build/phasmid_tile/views/phasmid_tile_ss.lib", typical = "build/phasmid_tile/views/phasmid_tile_tt.lib", fast = "build/phasmid_tile/views/phasmid_tile_ff.lib" }
 
 [[inserted]]
