@@ -38,6 +38,36 @@ that involve the SRAMs rest on their typical-only models and are estimates.
      - 0 (trial global route)
      - not run
      - 2,537 um2 of standard cells
+   * - tile-cts-1
+     - 78c0d09
+     - tile
+     - clock tree
+     - +22.3 ps
+     - 0
+     - +10.0 ps
+     - not run
+     - not run
+     - 57.9%
+   * - tile-route-1
+     - 4bdb479
+     - tile
+     - GDS, ECO, views
+     - +58.0 ps
+     - 0
+     - +9.0 ps (FF)
+     - 0
+     - 0 (router and sign-off drc)
+     - 3,568 um2, 57.86%
+   * - top-place-1
+     - 4bdb479, tile views of tile-route-1
+     - top
+     - detailed placement
+     - -179.9 ps (scan inputs to tiles 5 to 7)
+     - -320 ps
+     - +2.6 ps (ideal clocks)
+     - not run
+     - not run
+     - strip 10.6%
    * - bench-mutants-1
      - f851d59
      - top
