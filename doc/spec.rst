@@ -423,6 +423,14 @@ register holds the 176-bit feed word as eleven 16-bit lanes:
      - 175:160
      - the block's noise variance (Q1.15)
 
+An eastbound output lane whose ``link_pass`` bit is set, and which no PE
+writes in a cycle, takes the west neighbour's eastbound lane in that cycle,
+straight from the pins. A value sent east in slot *s* so reaches every
+passing tile to the east in the same tile-local slot *s*, as the feed
+does, and each tile can read it there without spending an operation on
+forwarding it. A PE write to the lane takes precedence for that cycle.
+After reset both bits are 0.
+
 The tile keeps one subcarrier tag register (valid bit and 8-bit tag). It is
 loaded in slot ``tag_slot`` of every period from the feed register's valid
 and tag (``tag_src`` = 0) or from the eastbound link input's valid and tag
@@ -510,7 +518,8 @@ is taken by the tile that it reaches with ``tile`` = 0, or by every tile if
      - ``period`` = ``data[5:0]``
    * - 6
      - ``TAGCFG``
-     - ``tag_slot`` = ``data[5:0]``, ``tag_src`` = ``data[8]``
+     - ``tag_slot`` = ``data[5:0]``, ``tag_src`` = ``data[8]``,
+       ``link_pass`` = ``data[10:9]``
    * - 7
      - ``START``
      - starts the counter (see Schedule counter)

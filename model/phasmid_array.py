@@ -73,6 +73,7 @@ class Tile:
         self.period_m1 = 31
         self.tag_slot = 0
         self.tag_src = 0
+        self.link_pass = 0
         self.tag = (0, 0)
         self.feed = NO_FEED
         self.west_in = (0, 0, (0, 0))
@@ -212,6 +213,11 @@ class Array:
                 opb = value
             else:
                 opa = value
+        # passing eastbound lanes take the west neighbour's lane from the pin
+        west_pin = self.tiles[tile.index - 1].east_out if tile.index > 0 else (0, 0)
+        for lane in range(2):
+            if tile.link_pass >> lane & 1 and ("east", lane) not in taken:
+                east[lane] = west_pin[lane]
         if take is not None and take.kind == ops.CFG_RF and take.pe < tile.alu_pes:
             rf_writes[take.pe] = (take.index, ops.to_signed(take.data, 16))
         if conflict:
@@ -305,6 +311,7 @@ class Array:
         elif kind == ops.CFG_TAGCFG:
             tile.tag_slot = word.data & 0x3F
             tile.tag_src = (word.data >> 8) & 1
+            tile.link_pass = (word.data >> 9) & 3
         elif kind == ops.CFG_CLRERR:
             tile.err = 0
 

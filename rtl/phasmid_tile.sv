@@ -72,6 +72,7 @@ module phasmid_tile #(
   logic [5:0]         period;
   logic [5:0]         tag_slot;
   logic               tag_src;
+  logic [1:0]         link_pass;
 
   tile_config #(
     .ALU_PES(ALU_PES)
@@ -100,7 +101,8 @@ module phasmid_tile #(
     .rf_data       (cfg_rf_data),
     .period        (period),
     .tag_slot      (tag_slot),
-    .tag_src       (tag_src)
+    .tag_src       (tag_src),
+    .link_pass     (link_pass)
   );
 
   // Slot counter
@@ -159,6 +161,7 @@ module phasmid_tile #(
     .west_out_data   (west_out_data),
     .west_link_data  (west_link_data),
     .east_link_data  (east_link_data),
+    .link_pass       (link_pass),
     .east_lane_we    (east_lane_we),
     .east_lane_data  (east_lane_data),
     .west_lane_we    (west_lane_we),

@@ -26,7 +26,8 @@ module tile_config #(
   output logic [15:0]        rf_data,
   output logic [5:0]         period,
   output logic [5:0]         tag_slot,
-  output logic               tag_src
+  output logic               tag_src,
+  output logic [1:0]         link_pass
 );
 
   // Word kinds
@@ -114,6 +115,7 @@ module tile_config #(
       period <= PERIOD_MIN;
       tag_slot <= '0;
       tag_src <= 1'b0;
+      link_pass <= '0;
     end else if (accepted) begin
       if (kind == KIND_PERIOD) begin
         period <= (cfg_out_data[5:0] < PERIOD_MIN) ? PERIOD_MIN : cfg_out_data[5:0];
@@ -121,6 +123,7 @@ module tile_config #(
       if (kind == KIND_TAGCFG) begin
         tag_slot <= cfg_out_data[5:0];
         tag_src <= cfg_out_data[8];
+        link_pass <= cfg_out_data[10:9];
       end
     end
   end

@@ -12,6 +12,7 @@ module tile_link (
   output logic [31:0]       west_out_data,
   output logic [31:0]       west_link_data,
   output logic [31:0]       east_link_data,
+  input  logic [1:0]        link_pass,
   input  logic [1:0]        east_lane_we,
   input  logic [1:0][15:0]  east_lane_data,
   input  logic [1:0]        west_lane_we,
@@ -43,6 +44,9 @@ module tile_link (
   end
 
   // Link output lanes
+  // A passing eastbound lane that no PE writes takes the west neighbour's
+  // lane straight from the pin, so a value reaches every passing tile to the
+  // east in the same tile-local slot, as the feed does.
   always_ff @(posedge clk) begin
     if (rst) begin
       east_out_data <= '0;
@@ -51,6 +55,8 @@ module tile_link (
       for (int lane = 0; lane < 2; lane++) begin
         if (east_lane_we[lane]) begin
           east_out_data[16*lane +: 16] <= east_lane_data[lane];
+        end else if (link_pass[lane]) begin
+          east_out_data[16*lane +: 16] <= west_in_data[16*lane +: 16];
         end
         if (west_lane_we[lane]) begin
           west_out_data[16*lane +: 16] <= west_lane_data[lane];
