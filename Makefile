@@ -11,11 +11,17 @@ tile_results = $(call results,tile)
 top_results = $(call results,top)
 
 # Landing checks
-# Two independent halves, so that make -j 2 runs them side by side: the
-# model tests with the function checks on the RTL, and the layout through
-# global placement of both levels with their checks.
+# Two independent halves run side by side: the model tests with the
+# function checks on the RTL, and the layout through global placement of
+# both levels with their checks. Each half runs its steps one at a time,
+# because the flow's stages do not share a parallel make.
 .PHONY: ci function layout model bench alignment-top early-tile early-top
-ci: function layout
+ci:
+	$(MAKE) -j1 function & function=$$!; \
+	$(MAKE) -j1 layout; layout=$$?; \
+	wait $$function; function=$$?; \
+	echo "function checks exit $$function, layout checks exit $$layout"; \
+	test $$function -eq 0 -a $$layout -eq 0
 
 function: model bench
 
