@@ -220,9 +220,9 @@ module tile_tb #(
   endfunction
 
   function automatic logic [15:0] imm16(input int imm);
-    logic [11:0] field;
-    field = 12'(imm);
-    return {{4{field[11]}}, field};
+    logic [9:0] field;
+    field = 10'(imm);
+    return {{6{field[9]}}, field};
   endfunction
 
   // Configuration words
@@ -260,7 +260,7 @@ module tile_tb #(
     bits[45:43] = 3'(ctx.psh);
     bits[50:46] = 5'(ctx.osh);
     bits[51] = 1'(ctx.clr);
-    bits[63:52] = 12'(ctx.imm);
+    bits[63:54] = 10'(ctx.imm);
     return bits;
   endfunction
 
@@ -369,12 +369,12 @@ module tile_tb #(
   // tag it took from the link.
   localparam int IMM_LANE1 = 'h123;
   localparam int IMM_LANE2 = -5;
-  localparam int IMM_LANE3 = 'h7ff;
+  localparam int IMM_LANE3 = 'h1ff;
   localparam int IMM_OPA = 'h155;
-  localparam int IMM_EAST_PE0 = 'h222;
+  localparam int IMM_EAST_PE0 = -'h122;
   localparam int IMM_EAST_PE1 = 'h111;
-  localparam int IMM_RF = 'h333;
-  localparam int IMM_COLLIDE = 'h7ab;
+  localparam int IMM_RF = -'h133;
+  localparam int IMM_COLLIDE = -'h1ab;
   localparam logic [15:0] CFG_RF_VALUE = 16'h4444;
 
   // With two PEs the work of PE 2 moves to PE 1 (and PE 0 for the operand A
