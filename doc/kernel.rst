@@ -2,10 +2,10 @@ Phasmid-CGRA MMSE kernel
 ========================
 
 The array equalizes each subcarrier with a 4-layer MMSE solve,
-x = (H^H H + sigma^2 I)^-1 H^H y, built on a Cholesky factorization. This page
-gives the arithmetic that the reference model defines, its number formats, the
-part of the kernel that is mapped onto the array today, and the resource count
-that stops the rest.
+x = (H^H H + sigma^2 I)^-1 H^H y, built on a Cholesky factorization. The
+reference model defines its arithmetic bit for bit. The array runs the front
+end of it today, up to the first pivot and its scaled column, because the
+later pivot steps do not yet fit the tiles.
 
 Algorithm
 ---------
@@ -228,52 +228,154 @@ From tile 0's slot 0 of a subcarrier, word 0 leaves tile 7 after 61 cycles at
 P = 32 and 65 cycles at P = 48, and word 1 four cycles later. A bubble in the
 feed gives no result words, because tile 0 then loads a clear valid bit.
 
-Context budget of the full kernel
----------------------------------
+The image uses these resources, as ``mmse_map.resources`` counts them from the
+configuration words. The two configurations give the same counts. Register
+entries are those that some context writes, and the SFU of tile 1 is busy 24
+slots of the period.
 
-The later pivot steps do not fit the ALU PEs' eight contexts. A ``MAC``,
-``MSU`` or ``ACA`` context writes its result once per period, so each
-accumulated value costs a context, and the kernel needs 24 for G and Z and 46
-for the updates. Each update also needs the entry being updated brought next
-to its two factors. The cheapest arrangement we found sends the scaled column
-once as a stream that all PEs of a tile read together, keeps l_b and -l_b.Q in
-the register file of the PE that updates column b, and subtracts the products
-from the old entries with ``SUB`` windows. It needs these contexts:
+.. list-table:: Front-end image per tile
+   :header-rows: 1
+
+   * - Tile
+     - ALU slots
+     - ALU contexts
+     - Register entries
+     - Eastbound lanes
+     - Westbound lanes
+     - SFU contexts
+   * - 0
+     - 8
+     - 1
+     - 0
+     - 1
+     - 0
+     - 0
+   * - 1
+     - 69
+     - 16
+     - 8
+     - 0
+     - 0
+     - 2
+   * - 2
+     - 8
+     - 2
+     - 0
+     - 0
+     - 1
+     - 0
+
+Resource budget of the full kernel
+----------------------------------
+
+The full kernel is still not mapped. Accumulate groups and eastbound
+pass-through remove the limits that stopped the earlier mappings (see
+History), but the imaginary part of each update needs an operand that a tile
+cannot hold beside the one that the real part needs.
+
+Each step k broadcasts two streams from its pivot tile. The heads are the
+scaled values l_b of the trailing columns b (k+1 to 3 and z). The rows are
+the scaled values of rows k+2 to 3, z and e_0 to e_(k-1), followed by
+(1/L_kk, 0) for the new row e_k. Each step sends 8 row values, and 8, 6, 4 or
+2 head values. An update of entry (a, b) is a two-term product group for each
+real value:
+
+- real part, l_a.I l_b.I + l_a.Q l_b.Q, with l_b read as the pair
+  (l_b.I, l_b.Q),
+- imaginary part, l_a.Q l_b.I - l_a.I l_b.Q, with l_b read as the pair
+  (-l_b.Q, l_b.I).
+
+A window that walks several rows must re-read the same two column values in
+every group. Only a lane index alternates like that, because a register file
+index moves forward and wraps only after eight entries. The one lane pair that
+a tile holds for as long as a window runs is the westbound pair written by its
+east neighbour, which copies the head from the stream onto that pair 8 slots
+before the window can use it. So in one pass of the rows a tile forms the real
+parts or the imaginary parts of one column, and never both.
+
+We counted four ways around this. The counts come from the step structure
+(33 real and 30 imaginary row updates over the ten column-steps, 43 additions
+into existing entries), not from a mapped image.
+
+.. list-table:: Update routes, three ALU PEs, P = 32
+   :header-rows: 1
+
+   * - Route
+     - ALU slots
+     - Contexts
+     - What it adds to the placement
+   * - Real and imaginary parts in separate tiles
+     - 526
+     - 146
+     - Steps 0 and 1 each need six part tiles and the east neighbour of the
+       last one, from the pivot eastward, so pivots 0 and 1 must sit in tiles
+       0 and 1, and one of them also takes a part.
+   * - Rows sent twice, real parts in the first pass, imaginary parts in the
+       second
+     - 554
+     - 143
+     - Each column's tile waits one pass for its imaginary parts.
+   * - Rows copied into the register file while the real parts are formed,
+       imaginary parts formed from the copies
+     - 584
+     - 150
+     - Two registers per copied row in every column's tile.
+   * - One two-slot window per row and part, with the column value copied
+       into the register file
+     - 504
+     - 183
+     - Nine contexts to spare in the whole array.
+
+The array has 768 ALU slots and 192 contexts, so no route is excluded by its
+totals, and the first three use about three quarters of both. Their lane
+traffic also fits. In the order pivot 0, then the tiles of columns 1, 2, 3
+and z, the busiest tile output carries 56 of its 64 lane values per period in
+the two-pass route. What we could not do is place them. A column's tile also
+takes that column's pivot, keeps the column for up to three steps, and needs
+its east neighbour for the held pair. With the Gram entries of column 3
+computed there, the tile of column 3 needs about 124 ALU slots and 27
+contexts in the two-pass route. Moving that Gram west still leaves about 102
+slots, so column 3 must be split over two tiles, each with its own neighbour
+for the held pair. We did not complete that split, together with register
+lifetimes of under one period everywhere, in this mapping.
+
+With two ALU PEs at P = 48 the array has 128 contexts, fewer than the 143 or
+more that the routes above are counted to need, so that configuration is not
+mapped either.
+
+A ``MAC`` and ``MSU`` variant that negates every second term (one of the
+reserved operations 14 and 15) would remove the problem. Two PEs of one tile
+could then form both parts in one pass from the same pair, one reading it as
+(l_b.I, l_b.Q) and the other as (l_b.Q, l_b.I). By the same count that route
+needs about 494 slots and 125 contexts, with no copies and one pass of the
+rows. This is a change to the specification, and the RTL does not have it.
+
+History
+-------
 
 .. list-table::
    :header-rows: 1
 
-   * - Part
-     - Contexts
-   * - G and Z: 24 values, 10 second halves of imaginary parts, 4 sigma^2 terms
-     - 38
-   * - each pivot: 2 SFU operand loads, 1 reciprocal copy, 4 stream windows
-     - 4 x 7 = 28
-   * - step 0 updates: 15 values, 6 column copies, 2 subtractions, 1 new row
-     - 24
-   * - step 1 updates
-     - 23
-   * - step 2 updates
-     - 18
-   * - step 3 updates
-     - 11
-   * - total
-     - 142
-
-With three ALU PEs the array has 192 contexts, but the step 0 updates alone
-fill all 24 of a tile. That leaves no context there for the relays and the
-register refreshes that P = 32 requires, since every trailing entry must
-outlive a 44-cycle step with a register file that keeps a value for 32 slots.
-Splitting a step over two tiles needs more than the eight tiles that the data
-flow allows, once G and Z take two. With two ALU PEs the array has 128
-contexts, fewer than the 142 above.
-
-Sixteen contexts per ALU PE would remove this limit (48 per tile with three
-PEs, 32 with two), at the cost of 512 more context bits per PE and a fourth
-context index bit in the configuration word. A cheaper alternative in area is
-a ``MAC`` mode that restarts the accumulator and writes the destination every
-2 or 4 terms of its window, which would let one context update a whole column.
-Both change the specification, so the image stops after the first column.
+   * - Mapping
+     - Count that failed
+     - Change that followed
+   * - First, context store
+     - 142 contexts against 192, and the updates of step 0 alone filled all
+       24 contexts of a tile, because each accumulated value took a context.
+       With two ALU PEs the array has 128.
+     - Accumulate groups (ALU context bits 53:52). A ``MAC``, ``MSU`` or
+       ``ACA`` context restarts and writes out every 2, 4 or 8 terms.
+   * - Second, ALU slots
+     - Tile 5 needed 128 of 96 ALU slots and about 32 of 24 contexts. Of the
+       601 slots of the array, 99 forwarded values from tile to tile.
+     - Eastbound pass-through (``TAGCFG`` ``link_pass``). A lane that no PE
+       writes takes the west neighbour's lane.
+   * - Third, held operand pair
+     - No count failed. The routes above fit the totals at about three
+       quarters of the array, but no placement was found that keeps every
+       tile within 96 slots, 24 contexts and one-period register lifetimes.
+     - None made. A negating variant of ``MAC`` and ``MSU`` is the change we
+       would ask for.
 
 Model interface
 ---------------
@@ -292,10 +394,20 @@ Model interface
      - the front end's result lanes
    * - ``mmse_ref.equalize(H, y, sigma2)``
      - x in Q3.13, bit-exact with the arithmetic above
+   * - ``mmse_map.resources(image)``
+     - per tile, the ALU slots and contexts, SFU contexts and busy slots,
+       register entries and link lanes written, and any clash of issue slots,
+       write ports or the divide unit
    * - ``phasmid_array.Array(alu_pes).run(config, feed, cycles)``
      - result words on tile 7's ``res_out`` and the error bits
 
-``python3 -m pytest tests/test_model.py`` checks the operators, a westbound
-link case, a result-bus collision, the front-end image bit for bit against
-the reference in both configurations (including inputs beyond the headroom,
-a zero pivot and feed bubbles) and the floating-point bound above.
+``python3 -m pytest tests/test_model.py`` checks the operators, accumulate
+groups of 2, 4 and 8 terms (restart, write-out, stepped destination and a
+window cut at P - 1), the 10-bit immediate, a westbound link case, eastbound
+pass-through (a value seen in its own slot by every passing tile, a PE write
+taking precedence, and lanes that hold without the bits), three rows of a
+passing stream reduced against a head held on the westbound pair, a
+result-bus collision, the front-end image bit for bit against the reference in both
+configurations (including inputs beyond the headroom, a zero pivot and feed
+bubbles), the resource counts above with two deliberate clashes, and the
+floating-point bound above.

@@ -12,11 +12,14 @@
         subcarriers: list of (H, y, sigma2, tag), fed back to back; None is a bubble
     run(image, subcarriers) -> list of (tag, lanes) from the array model, lanes a
         (4, 2) int array built from result words 0 and 1
+    resources(image) -> per tile: ALU slots and contexts, SFU contexts and busy
+        slots, register file entries and link lanes written, and the clashes
+        found without running the array
 
 The image holds the front end of the kernel: the Gram entries of column 0, the
 first pivot, its square root and reciprocal, and the scaled first column
-[L10, L20, L30, conj(w0)] on the result bus. The later pivots do not fit the
-context store (see the kernel document).
+[L10, L20, L30, conj(w0)] on the result bus. The later pivots are not mapped
+(see the kernel document, Resource budget of the full kernel).
 """
 
 from collections import namedtuple
@@ -179,3 +182,85 @@ def run(image, subcarriers):
         lanes = parts.get(0, (0,) * 4) + parts.get(1, (0,) * 4)
         out.append((tag, np.array(lanes).reshape(4, 2)))
     return out, result
+
+
+Usage = namedtuple("Usage", "slots contexts sfu_contexts sfu_busy registers east_lanes west_lanes clashes")
+
+
+def decode_image(image):
+    """Context words per (tile, pe, index) and per (tile, index) of the SFU."""
+    alu, sfu = {}, {}
+    for word in image.words:
+        cfg = ops.ConfigWord.decode(word)
+        if cfg.kind == ops.CFG_ALU_CTX:
+            key = (cfg.tile, cfg.pe, cfg.index)
+            alu[key] = alu.get(key, 0) | (cfg.data & 0xFFFFFFFF) << (32 * cfg.half)
+        elif cfg.kind == ops.CFG_SFU_CTX:
+            sfu[cfg.tile, cfg.index] = cfg.data & 0xFFFFFFFF
+    return alu, sfu
+
+
+def write_key(ctx, off, alu_pes):
+    index = ops.step_index(ctx.d_idx, ctx.d_step, off, 3)
+    if ctx.d_kind == ops.DST_RF:
+        return ("rf", ctx.d_pe, index) if ctx.d_pe < alu_pes else None
+    if ctx.d_kind in (ops.DST_EAST, ops.DST_WEST):
+        return ("east" if ctx.d_kind == ops.DST_EAST else "west", index & 1)
+    if ctx.d_kind == ops.DST_RES:
+        return ("res", index & 3)
+    if ctx.d_kind == ops.DST_SFU:
+        return ("sfu", index & 1)
+    return None
+
+
+def resources(image):
+    """Static count of what each tile uses, with the clashes that the array
+    model would flag as slot conflicts."""
+    period = image.period
+    alu, sfu = decode_image(image)
+    usage = {}
+    for tile in range(phasmid_array.TILES):
+        issue = {}
+        writes = {}
+        clashes = []
+        contexts = 0
+        for (t, pe, index), word in sorted(alu.items()):
+            ctx = ops.AluContext.decode(word)
+            if t != tile or not ctx.en:
+                continue
+            contexts += 1
+            for off in range(min(ctx.length, period - ctx.start)):
+                slot = ctx.start + off
+                if (pe, slot) in issue:
+                    clashes.append(f"PE {pe} issues two contexts in slot {slot}")
+                    continue
+                issue[pe, slot] = ctx
+                if ctx.op in ops.ACC_OPS and not ops.group_bounds(ctx.grp, off, ctx.len_m1)[1]:
+                    continue
+                key = write_key(ctx, off, image.alu_pes)
+                if key is None or ctx.op == ops.NOP or ctx.op > ops.MOV:
+                    continue
+                port = key[:2] if key[0] == "rf" else key
+                land = (slot + 5) % period
+                if (port, land) in writes:
+                    clashes.append(f"two writes to {port} land in slot {land}")
+                writes[port, land] = key
+        sfu_contexts = 0
+        busy = set()
+        for (t, index), word in sorted(sfu.items()):
+            ctx = ops.SfuContext.decode(word)
+            if t != tile or not ctx.en:
+                continue
+            sfu_contexts += 1
+            if ctx.op in (ops.SFU_DIV, ops.SFU_SQRT):
+                for off in range(ctx.len_m1 + 1):
+                    span = {(ctx.start + off + k) % period for k in range(12)}
+                    if span & busy:
+                        clashes.append(f"divide unit busy in slot {ctx.start + off}")
+                    busy |= span
+        keys = set(writes.values())
+        usage[tile] = Usage(len(issue), contexts, sfu_contexts, len(busy),
+                            len({k for k in keys if k[0] == "rf"}),
+                            len({k for k in keys if k[0] == "east"}),
+                            len({k for k in keys if k[0] == "west"}), clashes)
+    return usage

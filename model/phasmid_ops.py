@@ -261,8 +261,9 @@ def cfg_period(period, tile=0, broadcast=True):
     return ConfigWord(CFG_PERIOD, tile, int(broadcast), 0, 0, 0, (period - 1) & 0x3F).encode()
 
 
-def cfg_tagcfg(tile, tag_slot, tag_src):
-    return ConfigWord(CFG_TAGCFG, tile, 0, 0, 0, 0, (tag_slot & 0x3F) | (tag_src << 8)).encode()
+def cfg_tagcfg(tile, tag_slot, tag_src, link_pass=0):
+    data = (tag_slot & 0x3F) | (tag_src << 8) | ((link_pass & 3) << 9)
+    return ConfigWord(CFG_TAGCFG, tile, 0, 0, 0, 0, data).encode()
 
 
 def cfg_command(kind, tile=0, broadcast=True):

@@ -1,5 +1,6 @@
 import os
 import sys
+from dataclasses import replace
 
 import numpy as np
 import pytest
@@ -141,6 +142,7 @@ def test_sfu_and_config_words():
     assert ConfigWord.decode(high).data == 0x12345678 and ConfigWord.decode(high).half == 1
     assert ops.cfg_period(32) == (1 << 63) | (5 << 56) | 31
     assert ops.cfg_tagcfg(2, 17, 1) == (2 << 60) | (6 << 56) | 17 | (1 << 8)
+    assert ops.cfg_tagcfg(4, 0, 0, 3) == (4 << 60) | (6 << 56) | (3 << 9)
 
 
 # array model, directed cases
@@ -153,6 +155,62 @@ def program(contexts, extra=()):
     words += list(extra)
     words.append(ops.cfg_command(ops.CFG_START))
     return words
+
+
+GROUP_SOURCES = [3, -5, 7, 11, -13, 17, 19, -23]
+
+
+def expected_group_writes(start, length, grp, clr, d_idx, d_step, period=32, psh=1):
+    """Writes of a MAC over RF 0..7 (stepped) times imm 300, as {entry: value}."""
+    size = (1 << grp) if grp else length
+    stop = min(length, period - start)
+    acc = 0
+    writes = {}
+    for off in range(stop):
+        term = ops.rsh(GROUP_SOURCES[off % 8] * 300, psh)
+        acc = term if clr and off % size == 0 else ops.sat32(acc + term)
+        if off % size == size - 1 or off == length - 1:
+            index = ops.step_index(d_idx, d_step, off, 3)
+            writes[index] = ops.sat16(ops.rsh(acc, 4))
+    return writes
+
+
+@pytest.mark.parametrize("start, length, grp, clr, d_step", [
+    (0, 16, 1, 1, 2), (0, 16, 1, 1, 1), (4, 12, 2, 1, 3), (0, 16, 3, 1, 3),
+    (8, 7, 2, 1, 1), (8, 6, 1, 0, 2), (26, 16, 1, 1, 2), (26, 8, 2, 1, 1), (28, 6, 3, 1, 0),
+    (3, 5, 0, 1, 0),
+])
+def test_accumulate_groups(start, length, grp, clr, d_step):
+    # the window starting at 26 or 28 is cut at slot 31, so its last group never closes
+    ctx = AluContext(start=start, len_m1=length - 1, op=ops.MAC, a_kind=ops.SRC_RF, a_step=1,
+                     b_kind=ops.SRC_IMM, imm=300, psh=1, osh=4, clr=clr, grp=grp,
+                     d_kind=ops.DST_RF, d_pe=1, d_idx=0, d_step=d_step)
+    preload = [ops.cfg_rf(0, 0, index, value) for index, value in enumerate(GROUP_SOURCES)]
+    preload += [ops.cfg_rf(0, 1, index, -1) for index in range(8)]
+    words = program([(0, 0, 0, ctx)], preload)
+    array = phasmid_array.Array(3)
+    # run to slot 31 plus the write latency, before the next period writes again
+    result = array.run(words, [], len(words) + 38)
+    assert array.tiles[0].slot == 5
+    got = {index: value for index, value in enumerate(array.tiles[0].pes[1].rf) if value != -1}
+    assert got == expected_group_writes(start, length, grp, clr, 0, d_step)
+    assert result.tile_err == [0] * 8
+
+
+def test_group_sums_by_hand():
+    # groups of 4 over 3, -5, 7, 11 | -13, 17, 19, -23 times 300 / 2, read out with osh 4
+    assert expected_group_writes(0, 8, 2, 1, 0, 3) == {0: 150, 1: 0}
+    # pairs, each written to the entry of its last offset: -300 / 16 rounds to -19, 2700 / 16 to 169
+    assert expected_group_writes(0, 8, 1, 1, 0, 1) == {1: -19, 3: 169, 5: 38, 7: -38}
+    # an immediate of -512 is the most negative that fits 10 bits
+    ctx = AluContext(start=2, op=ops.MOV, a_kind=ops.SRC_IMM, imm=-512, d_kind=ops.DST_RF, d_idx=4)
+    assert AluContext.decode(ctx.encode()).imm == -512
+    words = program([(0, 0, 0, ctx),
+                     (0, 0, 1, replace(ctx, start=3, imm=-1, d_idx=5)),
+                     (0, 0, 2, replace(ctx, start=4, imm=511, d_idx=6))])
+    array = phasmid_array.Array(3)
+    array.run(words, [], len(words) + 14)
+    assert array.tiles[0].pes[0].rf[4:7] == [-512, -1, 511]
 
 
 def test_westbound_link_arrives_two_slots_late():
@@ -174,6 +232,90 @@ def test_westbound_link_arrives_two_slots_late():
     assert array.tiles[0].pes[1].rf[1:3] == [0, 123]
     # eastbound: written in slot 3 of tile 0, read by tile 1 in its slot 9
     assert array.tiles[1].pes[1].rf[3] == -77
+    assert result.tile_err == [0] * 8
+
+
+def link_pass_program(pass_bits):
+    """Tile 0 writes both eastbound lanes and tile 3 lane 0 in slot 3; every
+    tile east of 0 samples lane 0 in slots 9 and 10 and lane 1 in slot 9."""
+    def mov(start, value, lane):
+        return AluContext(start=start, op=ops.MOV, a_kind=ops.SRC_IMM, imm=value,
+                          d_kind=ops.DST_EAST, d_idx=lane)
+
+    def sample(start, lane, pe, index):
+        return AluContext(start=start, op=ops.MOV, a_kind=ops.SRC_WEST, a_idx=lane,
+                          d_kind=ops.DST_RF, d_pe=pe, d_idx=index)
+
+    contexts = [(0, 0, 0, mov(3, 101, 0)), (0, 1, 0, mov(3, 55, 1)), (3, 0, 0, mov(3, -202, 0))]
+    for tile in range(1, 8):
+        contexts += [(tile, 1, 0, sample(9, 0, 1, 0)), (tile, 1, 1, sample(10, 0, 1, 1)),
+                     (tile, 2, 0, sample(9, 1, 2, 0))]
+    extra = [ops.cfg_tagcfg(tile, 0, 0, bits) for tile, bits in pass_bits.items()]
+    return program(contexts, extra)
+
+
+def test_eastbound_lanes_pass_through():
+    array = phasmid_array.Array(3)
+    assert [t.link_pass for t in array.tiles] == [0] * 8
+    # tile 6 passes lane 0 only, tile 7 keeps its reset value of 0
+    words = link_pass_program({0: 3, 1: 3, 2: 3, 3: 3, 4: 3, 5: 3, 6: 1})
+    result = array.run(words, [], len(words) + 40)
+    lane0 = [array.tiles[k].pes[1].rf[0] for k in range(1, 8)]
+    later = [array.tiles[k].pes[1].rf[1] for k in range(1, 8)]
+    lane1 = [array.tiles[k].pes[2].rf[0] for k in range(1, 8)]
+    # a value is seen in the local slot it was sent in, and tile 3's own write wins
+    assert lane0 == [101, 101, 101, -202, -202, -202, -202]
+    # tile 0 passes its west pin, which reads 0, so the value lasts one slot
+    assert later == [0] * 7
+    # lane 1 stops at tile 6, whose lane holds its reset value
+    assert lane1 == [55] * 6 + [0]
+    assert result.tile_err == [0] * 8
+
+
+def test_eastbound_lanes_hold_without_pass():
+    # no pass bits: each lane holds what its own tile wrote, and tile 1 sees
+    # tile 0's values in every slot after the write
+    array = phasmid_array.Array(3)
+    words = link_pass_program({})
+    array.run(words, [], len(words) + 40)
+    assert [array.tiles[k].pes[1].rf[0] for k in range(1, 8)] == [101, 0, 0, -202, 0, 0, 0]
+    assert [array.tiles[k].pes[1].rf[1] for k in range(1, 8)] == [101, 0, 0, -202, 0, 0, 0]
+    assert [array.tiles[k].pes[2].rf[0] for k in range(1, 8)] == [55] + [0] * 6
+
+
+ROW_STREAM = [100, 50, -70, 20, 10, -90]
+
+
+def held_pair_program(provider_start):
+    """Tile 0 sends a head (300, -200) in slots 2 and 3 and three rows in slots
+    12 to 17. Tile 2 copies the head onto its westbound pair, and tile 1 forms
+    one two-term MSU group per row against that pair."""
+    def send(pe, index, slot, value):
+        return (0, pe, index, AluContext(start=slot, op=ops.MOV, a_kind=ops.SRC_IMM, imm=value,
+                                         d_kind=ops.DST_EAST, d_idx=0))
+
+    contexts = [send(0, 0, 2, 300), send(0, 1, 3, -200)]
+    contexts += [send(2, index, 12 + index, value) for index, value in enumerate(ROW_STREAM)]
+    contexts.append((2, 0, 0, AluContext(start=provider_start, len_m1=1, op=ops.MOV,
+                                         a_kind=ops.SRC_WEST, d_kind=ops.DST_WEST, d_step=1)))
+    contexts.append((1, 0, 0, AluContext(start=18, len_m1=5, op=ops.MSU, clr=1, grp=1,
+                                         a_kind=ops.SRC_WEST, b_kind=ops.SRC_EAST, b_step=1,
+                                         d_kind=ops.DST_RF, d_pe=2, d_step=2)))
+    passing = [ops.cfg_tagcfg(tile, 0, 0, 3) for tile in (0, 1)]
+    return program(contexts, passing)
+
+
+@pytest.mark.parametrize("provider_start, expected", [
+    # rows (100, 50), (-70, 20), (10, -90) against the pair (300, -200)
+    (8, [-20000, 25000, -21000]),
+    # a copy one slot late puts -200 on lane 0 and the idle lane's 0 on lane 1
+    (9, [20000, -14000, 2000]),
+])
+def test_rows_against_a_held_westbound_pair(provider_start, expected):
+    array = phasmid_array.Array(3)
+    words = held_pair_program(provider_start)
+    result = array.run(words, [], len(words) + 40)
+    assert array.tiles[1].pes[2].rf[:3] == expected
     assert result.tile_err == [0] * 8
 
 
@@ -243,6 +385,30 @@ def test_front_image_is_bit_exact(alu_pes):
     cycles = [w.cycle for w in result.results if w.word == 0]
     assert cycles[0] == start + image.latency
     assert np.all(np.diff(cycles) == image.period)
+
+
+@pytest.mark.parametrize("alu_pes", [3, 2])
+def test_front_image_resources(alu_pes):
+    usage = mmse_map.resources(mmse_map.build_image(alu_pes))
+    busy = {tile: (u.slots, u.contexts, u.registers, u.east_lanes, u.west_lanes)
+            for tile, u in usage.items() if u.slots}
+    assert busy == {0: (8, 1, 0, 1, 0), 1: (69, 16, 8, 0, 0), 2: (8, 2, 0, 0, 1)}
+    assert usage[1].sfu_contexts == 2 and usage[1].sfu_busy == 24
+    assert all(not u.clashes for u in usage.values())
+
+
+def test_resource_check_finds_clashes():
+    image = mmse_map.build_image(3)
+    # a second window on tile 1 PE 0 over slots 4 and 5, where the pivot chain issues
+    extra = AluContext(start=4, len_m1=1, op=ops.MOV, a_kind=ops.SRC_IMM, imm=1,
+                       d_kind=ops.DST_RF, d_pe=2, d_idx=0)
+    words = image.words + ops.cfg_alu_ctx(1, 0, 7, extra)
+    clashes = mmse_map.resources(image._replace(words=words))[1].clashes
+    assert "PE 0 issues two contexts in slot 4" in clashes
+    # two divides 6 slots apart on one unit
+    words = image.words + [ops.cfg_sfu_ctx(1, 2, SfuContext(start=20, op=ops.SFU_SQRT))]
+    clashes = mmse_map.resources(image._replace(words=words))[1].clashes
+    assert any(c.startswith("divide unit busy") for c in clashes)
 
 
 def test_front_image_bubbles_write_nothing():
