@@ -103,14 +103,25 @@ the design review that the run covers.
        cycle early or late changes the rows.
      - R4
    * - ``arith``
-     - Four small programs on tile 7 fed with edge values (full scale, zero,
-       rounding ties, segment boundaries), with a core reset between them:
-       accumulator saturation, product and output rounding, MUL, ADD, SUB,
-       SLA, SRA over 15 bits, MIN, MAX, LT, immediates, a register preload;
-       DIV with a zero divisor, negative operands and saturation, SQRT of
-       zero and of negative values; POLY over all segments; a divide issued
-       while the unit is busy and a POLY result meeting a divide result
-       (both set the slot-conflict bit).
+     - Four small programs, sent to every tile at once with broadcast words
+       and fed with edge values (full scale, zero, rounding ties, segment
+       boundaries), with a core reset between them. Each program is played
+       as one block per tile, and each block is read out by its own tile
+       (see below), so every tile's ALU PEs, SFU, both result words and all
+       eight contexts of every PE and of the SFU are checked. The programs
+       cover accumulator saturation, MAC, MSU and ACA in every PE, product
+       and output rounding, MUL, ADD, SUB, SLA, SRA over 15 bits, MIN, MAX,
+       LT, immediates and a register preload; DIV with a zero divisor,
+       negative operands and saturation, SQRT of zero, of negative values
+       and with a negative B; POLY over all segments; a divide issued while
+       the unit is busy and a POLY result meeting a divide result (both set
+       the slot-conflict bit). POLY first runs on the coefficients left by
+       reset with no ``TAGCFG`` word, then on two functions loaded from the
+       store (one to every tile, one to four tiles) with a few broadcast
+       ``COEF`` words on top (entries 48 and 63 must be ignored), then on
+       the bitwise complement of both, so that every coefficient bit is seen
+       at both values. The tag slots are chosen so that a staged word sits
+       one slot from its tag load, and a tag slot off by one bit moves rows.
      - R5
    * - ``reset_core``
      - ``rst_n`` alone, ten times in mid-traffic, at each phase of a stream
@@ -149,7 +160,11 @@ the design review that the run covers.
        late ``in_last`` and an ``in_first`` inside an open block, between
        good blocks (one of 96 subcarriers). Each bad block is dropped and
        sets ``ERROR`` bit 0, the new block after the inner ``in_first`` is
-       kept, and every good block is exact.
+       kept, and every good block is exact. Then two blocks of over 51
+       subcarriers fill both banks, the array is stopped, and two more are
+       written with ``test_mode`` high. No SRAM may take them, so after
+       every context is written again and the array restarts, they come out
+       with the data of the first two and their own headers.
      - R8, S3
    * - ``run_control``
      - While running, writes to ``PERIOD``, ``FEED``, ``LOAD`` and
@@ -180,8 +195,24 @@ the design review that the run covers.
        shows which tile holds which function.
      - R9
 
-All twelve runs together take about 10 s in Verilator
-(``verilator --binary --timing``).
+All twelve runs together take about 14 s in Verilator
+(``verilator --binary --timing``), of which ``arith`` takes 4 s.
+
+Reading out one tile at a time
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Only two result words per subcarrier reach the output, so a program that
+every tile runs is read out through one tile per block. All tiles start
+with ``tag_src`` 0, and tile 0 reads the first block. Before each later
+block, the tile that read the last one gets ``tag_src`` 1. The tiles west of
+the reading tile then copy tile 0's west link tag, which is never valid, and
+stage nothing. The tiles east of it stage in the same local slots, so their
+words meet the reading tile's words on the result bus and are dropped, which
+sets the collision bit. For example, while tile 3 reads, tiles 0 to 2 stage
+nothing and tiles 4 to 7 lose every word. The array is stopped for each
+``TAGCFG`` word, and each block's rows come from the array model with the
+configuration then in force, which holds because these programs keep no
+state from one period to the next.
 
 Vectors
 -------
@@ -206,13 +237,16 @@ line that names the command that wrote them.
    * - ``NAME.blk.hex``
      - a block: first input word, input words, first expected row, rows,
        flags (bit 0 dropped by the writer, bit 1 rows not compared, bit 2
-       input framing error expected after the block)
+       input framing error expected after the block, bit 3 written with
+       ``test_mode`` high)
    * - ``NAME.out.hex``
      - an expected row, word 0 of the result in bits 63:0
    * - ``NAME.cfg.hex``
      - an APB step of a program: operation, address, mask, data. Sections
        end with an operation 0. The first section configures the array, a
-       second one holds checks for after the run.
+       second one holds checks for after the run. Operations 4 and 5 start
+       and stop the array, and operation 6 plays one block of the case and
+       waits for its rows.
 
 .. list-table::
    :header-rows: 1
@@ -238,7 +272,10 @@ line that names the command that wrote them.
      - the link timing pattern of the ``links`` run
    * - ``arith_alu``, ``arith_cmp``, ``arith_div``, ``arith_poly``
      - 32, 32, 64, 32
-     - the edge programs of the ``arith`` run
+     - the edge programs of the ``arith`` run, each with its own blocks
+   * - ``blank``
+     -
+     - writes every context of every tile to 0
    * - ``collector_bad``, ``collector_fix``
      - 32
      - add and remove the context that stages a second word 0
@@ -261,6 +298,11 @@ reading:
 - The coefficient store keeps its rows through a core reset.
 - A command that completes without ``apb_pslverr`` has taken effect, and a
   read that completes returns the addressed row.
+- The writer fills the two banks in turn, so of four good blocks written
+  with nothing fed in between, the third lands where the first was.
+- ``test_mode`` high with ``scan_en`` low and the normal clocks keeps every
+  SRAM from being written, as the SRAM wrapper's contract states. Its effect
+  on the gated flops is not relied on.
 
 Faults seen to fail
 -------------------
@@ -297,6 +339,21 @@ Each check was seen to fail on a copy of the RTL with one fault planted.
    * - one extra cycle on the westbound link input
      - ``links``
      - every row differs in word 0
+   * - an input SRAM written while ``test_mode`` is high
+     - ``framing``
+     - rows from subcarrier 51 on differ in the last block
+   * - tile 0 stages every word as word 1
+     - ``arith``
+     - rows of the blocks that tile 0 reads differ
+   * - MSU in one PE of tile 2 without its carry
+     - ``arith``
+     - word 1 of the ``arith_div`` rows differs
+   * - one coefficient entry of tile 3 written by every ``COEF`` word
+     - ``arith``
+     - ``arith_poly`` rows of the blocks that tile 3 reads differ
+   * - bit 1 of tile 7's ``tag_slot`` stuck at 0
+     - ``arith``
+     - word 1 of the first row of every ``arith_div`` block differs
 
 Running
 -------

@@ -46,11 +46,15 @@ module phasmid_tb;
   localparam int FlagDropped = 0;
   localparam int FlagNoData = 1;
   localparam int FlagInputError = 2;
+  localparam int FlagTestMode = 3;
 
   localparam int ProgEnd = 0;
   localparam int ProgWrite = 1;
   localparam int ProgReadCheck = 2;
   localparam int ProgWriteRefused = 3;
+  localparam int ProgStart = 4;
+  localparam int ProgStop = 5;
+  localparam int ProgPlay = 6;
 
   // clocks and resets
   real clk_period = 1.176;
@@ -64,6 +68,7 @@ module phasmid_tb;
   logic pclk = 1'b0;
   logic rst_n = 1'b0;
   logic presetn = 1'b0;
+  logic test_mode = 1'b0;
 
   // dut ports
   logic         in_valid;
@@ -116,7 +121,7 @@ module phasmid_tb;
     .pclk       (pclk),
     .presetn    (presetn),
     .scan_en    (1'b0),
-    .test_mode  (1'b0),
+    .test_mode  (test_mode),
     .scan_in    (9'b0),
     .scan_out   (scan_out),
     .in_valid   (in_valid),
@@ -474,8 +479,25 @@ module phasmid_tb;
       fail($sformatf("APB read 0x%03h: got 0x%08h expected 0x%08h (mask 0x%08h)", address, data, expected, mask));
   endtask
 
+  task automatic start_array();
+    apb_write(RegCtrl, 32'h1);
+  endtask
+
+  // STOP lets started blocks finish; the array reports stopped afterwards.
+  task automatic stop_array(input int max_polls);
+    logic [31:0] status;
+    apb_write(RegCtrl, 32'h2);
+    for (int i = 0; i < max_polls; i++) begin
+      apb_read(RegStatus, status);
+      if (!status[StatusRunning] && !status[StatusStopping])
+        return;
+    end
+    fail("the array did not report stopped after STOP");
+  endtask
+
   // Runs a program section up to its end mark. The first section configures
   // the array, a second one (where present) holds checks for after the run.
+  // A program may also start and stop the array and play blocks of the case.
   task automatic run_section();
     while (prog_pc < ProgDepth) begin
       int op;
@@ -493,6 +515,12 @@ module phasmid_tb;
         ProgWrite: apb_write(address, data);
         ProgReadCheck: apb_check(address, data, mask);
         ProgWriteRefused: apb_write_refused(address, data);
+        ProgStart: start_array();
+        ProgStop: stop_array(400);
+        ProgPlay: begin
+          play_blocks(int'(data), int'(mask));
+          wait_drained(40000);
+        end
         default: fail($sformatf("program %s: unknown operation %0d at entry %0d", prog_name, op, prog_pc - 1));
       endcase
     end
@@ -505,22 +533,6 @@ module phasmid_tb;
 
   task automatic read_status(output logic [31:0] status);
     apb_read(RegStatus, status);
-  endtask
-
-  task automatic start_array();
-    apb_write(RegCtrl, 32'h1);
-  endtask
-
-  // STOP lets started blocks finish; the array reports stopped afterwards.
-  task automatic stop_array(input int max_polls);
-    logic [31:0] status;
-    apb_write(RegCtrl, 32'h2);
-    for (int i = 0; i < max_polls; i++) begin
-      read_status(status);
-      if (!status[StatusRunning] && !status[StatusStopping])
-        return;
-    end
-    fail("the array did not report stopped after STOP");
   endtask
 
   task automatic wait_core_ready();
@@ -762,14 +774,25 @@ module phasmid_tb;
     run_directed("links", 1);
   endtask
 
+  // A script starts, stops and plays blocks itself.
+  task automatic run_script(input string name, input bit first);
+    if (!first) begin
+      pulse_core_reset();
+      wait_ports_open();
+    end
+    wait_core_ready();
+    load_case(name);
+    run_program(name);
+  endtask
+
   task automatic test_arith();
-    watchdog_ns = 120000.0;
+    watchdog_ns = 400000.0;
     bring_up();
     source.gap_percent = 10;
-    run_directed("arith_alu", 1);
-    run_directed("arith_div", 0);
-    run_directed("arith_cmp", 0);
-    run_directed("arith_poly", 0);
+    run_script("arith_alu", 1);
+    run_script("arith_div", 0);
+    run_script("arith_cmp", 0);
+    run_script("arith_poly", 0);
   endtask
 
   // 5: core reset alone in mid-traffic, at each phase of a stream transfer
@@ -1088,6 +1111,10 @@ module phasmid_tb;
     sink.mode = sink.ModeRandom;
     sink.ready_percent = 70;
     for (int b = 0; b < block_count; b++) begin
+      if (block_flag(b, FlagTestMode)) begin
+        test_mode_blocks(b);
+        break;
+      end
       play_blocks(b, b);
       wait_drained(30000);
       repeat (8) @(posedge clk);
@@ -1097,6 +1124,26 @@ module phasmid_tb;
       end
       check_errors(6'h00, 6'h3F);
     end
+  endtask
+
+  // The blocks from first to the end are written with test_mode high while
+  // the array is stopped, so no SRAM may take them. test_mode also opens every
+  // clock gate, which can change any context, so all of them are written
+  // again before the array restarts.
+  task automatic test_mode_blocks(input int first);
+    stop_array(400);
+    quiet_point();
+    test_mode = 1'b1;
+    play_blocks(first, block_count - 1);
+    wait_source_idle(5000);
+    repeat (4) @(posedge clk);
+    @(negedge clk);
+    test_mode = 1'b0;
+    run_program("blank");
+    run_program("pass");
+    start_array();
+    wait_drained(30000);
+    check_errors(6'h00, 6'h3F);
   endtask
 
   // 10: run control and writes while running

@@ -30,12 +30,13 @@ REG_WINDOW = 0x030
 REG_FEED = 0x100
 
 # program file operations
-OP_END, OP_WRITE, OP_READ_CHECK, OP_WRITE_REFUSED = range(4)
+OP_END, OP_WRITE, OP_READ_CHECK, OP_WRITE_REFUSED, OP_START, OP_STOP, OP_PLAY = range(7)
 
 # block table flags
 FLAG_DROPPED = 1
 FLAG_NO_DATA = 2
 FLAG_INPUT_ERROR = 4
+FLAG_TEST_MODE = 8
 
 # ERROR register bits that follow the tiles' sticky bits 0 to 2
 TILE_ERROR_SHIFT = 2
@@ -153,6 +154,16 @@ class Program:
     def end_section(self):
         self.entries.append((OP_END, 0, 0, 0))
         self.cfg_lo = None
+
+    def start(self):
+        self.entries.append((OP_START, REG_CTRL, 0, 1))
+
+    def stop(self):
+        self.entries.append((OP_STOP, REG_CTRL, 0, 2))
+
+    def play(self, block):
+        """Plays one block of the case and waits until its rows are out."""
+        self.entries.append((OP_PLAY, 0, block, block))
 
     def config(self, words):
         for word in words:
@@ -280,6 +291,75 @@ class Kernel:
         return program
 
 
+class Script:
+    """A program played block by block. The array is stopped between blocks
+    to change tag settings, contexts or coefficients, and each block's rows
+    come from the array model with the configuration then in force. This
+    holds because the programs keep no state from one period to the next."""
+
+    def __init__(self, name, period, feed_table):
+        self.name = name
+        self.period = period
+        self.feed_table = list(feed_table) + [0] * (64 - len(feed_table))
+        self.program = Program(name)
+        self.case = Case(name)
+        self.words = []
+        self.errors = 0
+        self.latency = 0
+        self.running = False
+        self.program.schedule(period, self.feed_table, 0)
+        self.window_entry = len(self.program.entries) - 1
+
+    def configure(self, words):
+        if self.running:
+            self.program.stop()
+            self.running = False
+        self.program.config(words)
+        self.words += words
+
+    def load(self, function, tiles, rows):
+        """LOAD of a function that the program has written to the store. The
+        model takes the words that the loader sends: broadcast ones for an
+        all-ones mask, else 48 for each tile."""
+        if self.running:
+            self.program.stop()
+            self.running = False
+        self.program.write(REG_LOAD, tiles << 8 | function)
+        entries = coef_entries(rows)
+        if tiles == 0xFF:
+            self.words += [ops.cfg_coef(0, entry, value, broadcast=True) for entry, value in enumerate(entries)]
+            return
+        for tile in range(8):
+            if tiles >> tile & 1:
+                self.words += [ops.cfg_coef(tile, entry, value) for entry, value in enumerate(entries)]
+
+    def play(self, subcarriers, sigma2):
+        if not self.running:
+            self.program.start()
+            self.running = True
+        kernel = Kernel(self.words, self.period, self.feed_table)
+        rows, info = kernel.expected(subcarriers)
+        if info["strays"] or info["missing"]:
+            raise SystemExit(f"{self.name}: block {len(self.case.blocks)} loses or repeats words "
+                             f"in the model: {info}")
+        self.errors |= info["errors"]
+        self.latency = max(self.latency, info["latency"])
+        self.program.play(len(self.case.blocks))
+        self.case.add_block(block_words(subcarriers, sigma2), rows)
+
+    def finish(self):
+        """Stops the array, then checks and clears the sticky errors."""
+        if self.running:
+            self.program.stop()
+            self.running = False
+        self.program.check_errors(self.errors)
+        self.program.check(REG_ERROR, 0, 0x3F)
+        window = self.latency + 2 * self.period + 64
+        self.program.entries[self.window_entry] = (OP_WRITE, REG_WINDOW, 0, window)
+        self.program.write_file()
+        self.case.write()
+
+
 def alu(tile, pe, index, **fields):
     return ops.cfg_alu_ctx(tile, pe, index, ops.AluContext(**fields))
 
@@ -296,6 +376,25 @@ def mov(src_kind, src_idx, src_step, dst_kind, dst_idx, dst_step, start, length,
     return dict(start=start, len_m1=length - 1, op=ops.MOV,
                 a_kind=src_kind, a_idx=src_idx, a_step=src_step,
                 d_kind=dst_kind, d_pe=dst_pe, d_idx=dst_idx, d_step=dst_step)
+
+
+def broadcast(words):
+    """The same words with the all bit set, so that every tile takes them."""
+    return [word | 1 << 63 for word in words]
+
+
+def read_out(script, blocks, tag_slot):
+    """Plays one block per tile, tile 0 first, each read out by that tile
+    alone. The tiles start with tag_src 0. Before each later block the tile
+    that read the last one is switched to tag_src 1: the tiles west of the
+    reading tile then copy the tag of tile 0's west link, which is never
+    valid, and stage nothing, while the tiles east of it stage in the same
+    local slots, so their words meet the reading tile's words on the result
+    bus and are dropped."""
+    for tile, (subcarriers, sigma2) in enumerate(blocks):
+        if tile:
+            script.configure(tagcfg(tile - 1, tag_slot, 1))
+        script.play(subcarriers, sigma2)
 
 
 def rows_from_lanes(lane_rows):
@@ -378,73 +477,6 @@ def links_kernel():
     return kernel, intended
 
 
-def arith_alu_kernel():
-    """Accumulator saturation, product rounding, MUL, ADD, SUB, SLA and ACC."""
-    feed_table = [s % 4 for s in range(32)]
-    words = tagcfg(7, 0, 0)
-    words += alu(7, 0, 0, start=0, len_m1=15, op=ops.MAC, a_kind=ops.SRC_FEED, a_idx=0,
-                 b_kind=ops.SRC_FEED, b_idx=0, d_kind=ops.DST_RES, d_idx=0, psh=0, osh=16, clr=1)
-    words += alu(7, 1, 0, start=0, len_m1=7, op=ops.MSU, a_kind=ops.SRC_FEED, a_idx=1,
-                 b_kind=ops.SRC_FEED, b_idx=2, d_kind=ops.DST_RES, d_idx=1, psh=3, osh=12, clr=1)
-    words += alu(7, 2, 0, start=0, len_m1=7, op=ops.ACA, a_kind=ops.SRC_FEED, a_idx=3,
-                 d_kind=ops.DST_RES, d_idx=2, psh=7, osh=8, clr=1)
-    words += alu(7, 1, 1, start=16, op=ops.MUL, a_kind=ops.SRC_FEED, a_idx=2,
-                 b_kind=ops.SRC_FEED, b_idx=3, d_kind=ops.DST_RES, d_idx=3, osh=15)
-    words += alu(7, 2, 1, start=18, op=ops.ADD, a_kind=ops.SRC_FEED, a_idx=4,
-                 b_kind=ops.SRC_FEED, b_idx=5, d_kind=ops.DST_RES, d_idx=4)
-    words += alu(7, 2, 2, start=19, op=ops.SUB, a_kind=ops.SRC_FEED, a_idx=4,
-                 b_kind=ops.SRC_FEED, b_idx=5, d_kind=ops.DST_RES, d_idx=5)
-    words += alu(7, 2, 3, start=20, op=ops.SLA, a_kind=ops.SRC_FEED, a_idx=6,
-                 d_kind=ops.DST_RES, d_idx=6, osh=3)
-    words += alu(7, 0, 1, start=22, op=ops.ACC, d_kind=ops.DST_RES, d_idx=7, osh=20)
-    return Kernel(words, 32, feed_table)
-
-
-def arith_cmp_kernel():
-    """MIN, MAX, LT, SRA with ties and over 15, MOV of an immediate, MUL by
-    an immediate, and a register preloaded over the configuration bus."""
-    feed_table = [s % 4 for s in range(32)]
-    words = tagcfg(7, 0, 0)
-    words += [ops.cfg_rf(7, 2, 5, -12345)]
-    words += alu(7, 0, 0, start=2, op=ops.MIN, a_kind=ops.SRC_FEED, a_idx=0,
-                 b_kind=ops.SRC_FEED, b_idx=1, d_kind=ops.DST_RES, d_idx=0)
-    words += alu(7, 1, 0, start=2, op=ops.MAX, a_kind=ops.SRC_FEED, a_idx=0,
-                 b_kind=ops.SRC_FEED, b_idx=1, d_kind=ops.DST_RES, d_idx=1)
-    words += alu(7, 2, 0, start=2, op=ops.LT, a_kind=ops.SRC_FEED, a_idx=0,
-                 b_kind=ops.SRC_FEED, b_idx=1, d_kind=ops.DST_RES, d_idx=2)
-    words += alu(7, 0, 1, start=3, op=ops.SRA, a_kind=ops.SRC_FEED, a_idx=2,
-                 d_kind=ops.DST_RES, d_idx=3, osh=1)
-    words += alu(7, 0, 2, start=6, op=ops.SRA, a_kind=ops.SRC_FEED, a_idx=3,
-                 d_kind=ops.DST_RES, d_idx=4, osh=17)
-    words += alu(7, 1, 1, start=7, op=ops.MOV, a_kind=ops.SRC_IMM,
-                 d_kind=ops.DST_RES, d_idx=5, imm=-512)
-    words += alu(7, 2, 1, start=8, op=ops.MUL, a_kind=ops.SRC_FEED, a_idx=4,
-                 b_kind=ops.SRC_IMM, d_kind=ops.DST_RES, d_idx=6, osh=11, imm=-341)
-    words += alu(7, 2, 2, start=9, op=ops.SUB, a_kind=ops.SRC_RF, a_idx=5,
-                 b_kind=ops.SRC_FEED, b_idx=5, d_kind=ops.DST_RES, d_idx=7)
-    return Kernel(words, 32, feed_table)
-
-
-def arith_div_kernel():
-    """Four divide-unit operations per subcarrier at P = 64, and one DIV that
-    finds the unit busy."""
-    feed_table = [s % 4 for s in range(64)]
-    issue = [8, 20, 32, 44]
-    setup = [(0, 1, ops.SFU_DIV, 15), (2, 3, ops.SFU_DIV, 31),
-             (4, 5, ops.SFU_SQRT, 0), (6, 7, ops.SFU_DIV, 0)]
-    words = tagcfg(7, 8, 0)
-    for index, (slot, (lane_a, lane_b, op, ds)) in enumerate(zip(issue, setup)):
-        words += alu(7, 0, index, **mov(ops.SRC_FEED, lane_a, 0, ops.DST_SFU, 0, 0, slot - 6, 1))
-        words += alu(7, 1, index, **mov(ops.SRC_FEED, lane_b, 0, ops.DST_SFU, 1, 0, slot - 6, 1))
-        words += sfu(7, index, start=slot, op=op, ds=ds)
-        words += alu(7, 2, index, **mov(ops.SRC_SFU, 0, 0, ops.DST_RES, index, 0, slot + 12, 1))
-    words += sfu(7, 4, start=issue[0] + 5, op=ops.SFU_DIV, ds=3)
-    for index in range(4):
-        words += alu(7, 2, 4 + index, **mov(ops.SRC_FEED, 2 * index, 0, ops.DST_RES, 4 + index, 0,
-                                             60 + index, 1))
-    return Kernel(words, 64, feed_table)
-
-
 POLY_COEF = [
     (-32768, 32767, 32767), (0, 16384, -16384), (1000, -2000, 3000), (32767, 32767, 32767),
     (-32768, -32768, -32768), (12345, -23456, 7890), (-1, 1, -1), (32767, -32768, 32767),
@@ -458,22 +490,6 @@ def coef_entries(function):
     for c0, c1, c2 in function:
         entries += [c0, c1, c2]
     return entries
-
-
-def arith_poly_kernel():
-    """POLY on eight operands per subcarrier, and a DIV whose result lands in
-    the same cycle as the POLY issued in slot 16."""
-    feed_table = [s % 4 for s in range(32)]
-    words = tagcfg(7, 0, 0)
-    words += alu(7, 0, 0, **mov(ops.SRC_FEED, 0, 1, ops.DST_SFU, 0, 0, 0, 4))
-    words += alu(7, 0, 1, **mov(ops.SRC_FEED, 4, 1, ops.DST_SFU, 0, 0, 8, 4))
-    words += alu(7, 1, 0, start=0, op=ops.MOV, a_kind=ops.SRC_IMM, d_kind=ops.DST_SFU, d_idx=1, imm=411)
-    words += sfu(7, 0, start=6, len_m1=3, op=ops.SFU_POLY)
-    words += sfu(7, 1, start=14, len_m1=3, op=ops.SFU_POLY)
-    words += sfu(7, 2, start=10, op=ops.SFU_DIV, ds=4)
-    words += alu(7, 2, 0, **mov(ops.SRC_SFU, 0, 0, ops.DST_RES, 0, 1, 12, 4))
-    words += alu(7, 2, 1, **mov(ops.SRC_SFU, 0, 0, ops.DST_RES, 4, 1, 20, 4))
-    return Kernel(words, 32, feed_table, coef={7: coef_entries(POLY_COEF)})
 
 
 LOAD_FUNCTIONS = {3: POLY_COEF, 5: [(c2, c0, c1) for c0, c1, c2 in POLY_COEF]}
@@ -552,9 +568,227 @@ def add_blocks(case, kernel, blocks, intended=None):
         index += len(block)
 
 
+# programs read out tile by tile
+
+def context_words(pe, index, **fields):
+    return broadcast(alu(0, pe, index, **fields))
+
+
+def sfu_words(index, **fields):
+    return broadcast(sfu(0, index, **fields))
+
+
+def arith_alu_words():
+    """Each PE accumulates with MAC, MSU and ACA in turn into one sum, the
+    first one far past saturation. Then MUL, ADD, SUB, SLA and ACC."""
+    words = []
+    words += context_words(0, 0, start=0, len_m1=11, op=ops.MAC, a_kind=ops.SRC_FEED, a_idx=0,
+                           b_kind=ops.SRC_FEED, b_idx=0, clr=1)
+    words += context_words(0, 3, start=12, len_m1=1, op=ops.MSU, a_kind=ops.SRC_FEED, a_idx=1,
+                           b_kind=ops.SRC_FEED, b_idx=2, psh=3)
+    words += context_words(0, 6, start=14, len_m1=1, op=ops.ACA, a_kind=ops.SRC_FEED, a_idx=3,
+                           d_kind=ops.DST_RES, d_idx=0, psh=7, osh=16)
+    words += context_words(1, 2, start=0, len_m1=5, op=ops.MSU, a_kind=ops.SRC_FEED, a_idx=1,
+                           b_kind=ops.SRC_FEED, b_idx=2, psh=3, clr=1)
+    words += context_words(1, 5, start=6, len_m1=1, op=ops.ACA, a_kind=ops.SRC_FEED, a_idx=3, psh=7)
+    words += context_words(1, 7, start=8, len_m1=1, op=ops.MAC, a_kind=ops.SRC_FEED, a_idx=4,
+                           b_kind=ops.SRC_FEED, b_idx=5, d_kind=ops.DST_RES, d_idx=1, psh=1, osh=12)
+    words += context_words(2, 4, start=0, len_m1=3, op=ops.ACA, a_kind=ops.SRC_FEED, a_idx=3,
+                           psh=7, clr=1)
+    words += context_words(2, 1, start=4, len_m1=1, op=ops.MAC, a_kind=ops.SRC_FEED, a_idx=6,
+                           b_kind=ops.SRC_FEED, b_idx=7, psh=2)
+    words += context_words(2, 7, start=6, len_m1=3, op=ops.MSU, a_kind=ops.SRC_FEED, a_idx=1,
+                           b_kind=ops.SRC_FEED, b_idx=2, d_kind=ops.DST_RES, d_idx=2, psh=3, osh=8)
+    words += context_words(1, 1, start=16, op=ops.MUL, a_kind=ops.SRC_FEED, a_idx=2,
+                           b_kind=ops.SRC_FEED, b_idx=3, d_kind=ops.DST_RES, d_idx=3, osh=15)
+    words += context_words(2, 0, start=18, op=ops.ADD, a_kind=ops.SRC_FEED, a_idx=4,
+                           b_kind=ops.SRC_FEED, b_idx=5, d_kind=ops.DST_RES, d_idx=4)
+    words += context_words(2, 2, start=19, op=ops.SUB, a_kind=ops.SRC_FEED, a_idx=4,
+                           b_kind=ops.SRC_FEED, b_idx=5, d_kind=ops.DST_RES, d_idx=5)
+    words += context_words(2, 3, start=20, op=ops.SLA, a_kind=ops.SRC_FEED, a_idx=6,
+                           d_kind=ops.DST_RES, d_idx=6, osh=3)
+    words += context_words(0, 1, start=22, op=ops.ACC, d_kind=ops.DST_RES, d_idx=7, osh=20)
+    return words
+
+
+def arith_cmp_words():
+    """MIN, MAX, LT, SRA with ties and over 15, MOV of an immediate, MUL by
+    an immediate, and a register preloaded over the configuration bus."""
+    words = broadcast([ops.cfg_rf(0, 2, 5, -12345)])
+    words += context_words(0, 4, start=2, op=ops.MIN, a_kind=ops.SRC_FEED, a_idx=0,
+                           b_kind=ops.SRC_FEED, b_idx=1, d_kind=ops.DST_RES, d_idx=0)
+    words += context_words(1, 6, start=2, op=ops.MAX, a_kind=ops.SRC_FEED, a_idx=0,
+                           b_kind=ops.SRC_FEED, b_idx=1, d_kind=ops.DST_RES, d_idx=1)
+    words += context_words(2, 5, start=2, op=ops.LT, a_kind=ops.SRC_FEED, a_idx=0,
+                           b_kind=ops.SRC_FEED, b_idx=1, d_kind=ops.DST_RES, d_idx=2)
+    words += context_words(0, 5, start=3, op=ops.SRA, a_kind=ops.SRC_FEED, a_idx=2,
+                           d_kind=ops.DST_RES, d_idx=3, osh=1)
+    words += context_words(0, 2, start=6, op=ops.SRA, a_kind=ops.SRC_FEED, a_idx=3,
+                           d_kind=ops.DST_RES, d_idx=4, osh=17)
+    words += context_words(1, 3, start=7, op=ops.MOV, a_kind=ops.SRC_IMM,
+                           d_kind=ops.DST_RES, d_idx=5, imm=-512)
+    words += context_words(2, 6, start=8, op=ops.MUL, a_kind=ops.SRC_FEED, a_idx=4,
+                           b_kind=ops.SRC_IMM, d_kind=ops.DST_RES, d_idx=6, osh=11, imm=-341)
+    words += context_words(2, 4, start=9, op=ops.SUB, a_kind=ops.SRC_RF, a_idx=5,
+                           b_kind=ops.SRC_FEED, b_idx=5, d_kind=ops.DST_RES, d_idx=7)
+    return words
+
+
+def arith_div_words():
+    """Four divide-unit operations per subcarrier at P = 64, and one DIV that
+    finds the unit busy. The SQRT has a B operand of its own, which it must
+    ignore. Word 1 holds an MSU from each PE with a small immediate and no
+    output shift, so that the rounding of every term shows, and is staged in
+    slot 3 of the next period."""
+    issue = [8, 20, 32, 44]
+    setup = [(0, 1, ops.SFU_DIV, 15), (2, 3, ops.SFU_DIV, 31),
+             (4, 5, ops.SFU_SQRT, 0), (6, 7, ops.SFU_DIV, 0)]
+    pe0_contexts = [0, 5, 2, 7]
+    pe1_contexts = [4, 1, 6, 3]
+    words = []
+    for index, (slot, (lane_a, lane_b, op, ds)) in enumerate(zip(issue, setup)):
+        words += context_words(0, pe0_contexts[index],
+                               **mov(ops.SRC_FEED, lane_a, 0, ops.DST_SFU, 0, 0, slot - 6, 1))
+        words += context_words(1, pe1_contexts[index],
+                               **mov(ops.SRC_FEED, lane_b, 0, ops.DST_SFU, 1, 0, slot - 6, 1))
+        words += sfu_words(index, start=slot, op=op, ds=ds)
+        words += context_words(2, index, **mov(ops.SRC_SFU, 0, 0, ops.DST_RES, index, 0, slot + 12, 1))
+    words += sfu_words(4, start=issue[0] + 5, op=ops.SFU_DIV, ds=3)
+    words += context_words(0, 1, start=59, op=ops.MSU, a_kind=ops.SRC_FEED, a_idx=0,
+                           b_kind=ops.SRC_IMM, d_kind=ops.DST_RES, d_idx=4, clr=1, imm=1)
+    words += context_words(1, 0, start=59, len_m1=1, op=ops.MSU, a_kind=ops.SRC_FEED, a_idx=2, a_step=1,
+                           b_kind=ops.SRC_IMM, d_kind=ops.DST_RES, d_idx=5, psh=2, clr=1, imm=3)
+    words += context_words(2, 4, start=60, len_m1=1, op=ops.MSU, a_kind=ops.SRC_FEED, a_idx=5, a_step=1,
+                           b_kind=ops.SRC_IMM, d_kind=ops.DST_RES, d_idx=6, psh=1, clr=1, imm=-1)
+    words += context_words(2, 5, **mov(ops.SRC_FEED, 7, 0, ops.DST_RES, 7, 0, 62, 1))
+    return words
+
+
+def arith_poly_words():
+    """POLY on eight operands per subcarrier, and a DIV whose result lands in
+    the same cycle as the POLY issued in slot 16, which it replaces."""
+    words = []
+    words += context_words(0, 3, **mov(ops.SRC_FEED, 0, 1, ops.DST_SFU, 0, 0, 0, 4))
+    words += context_words(0, 4, **mov(ops.SRC_FEED, 4, 1, ops.DST_SFU, 0, 0, 8, 4))
+    words += context_words(1, 5, start=0, op=ops.MOV, a_kind=ops.SRC_IMM, d_kind=ops.DST_SFU, d_idx=1,
+                           imm=411)
+    words += sfu_words(5, start=6, len_m1=3, op=ops.SFU_POLY)
+    words += sfu_words(6, start=14, len_m1=3, op=ops.SFU_POLY)
+    words += sfu_words(7, start=10, op=ops.SFU_DIV, ds=4)
+    words += context_words(2, 6, **mov(ops.SRC_SFU, 0, 0, ops.DST_RES, 0, 1, 12, 4))
+    words += context_words(2, 7, **mov(ops.SRC_SFU, 0, 0, ops.DST_RES, 4, 1, 20, 4))
+    return words
+
+
+def distinct_function(rng, extremes):
+    """48 coefficients, all different, with the given full-scale values at
+    the head of their entries."""
+    values = list(extremes)
+    while len(values) < 48:
+        value = rng.randrange(-32768, 32768)
+        if value not in values:
+            values.append(value)
+    order = list(range(len(extremes), 48))
+    rng.shuffle(order)
+    entries = values[:len(extremes)] + [values[k] for k in order]
+    return [tuple(entries[3 * g:3 * g + 3]) for g in range(16)]
+
+
+def segment_subcarriers(rng, count, fraction=None):
+    """Subcarriers whose feed lanes 0 to 7 sweep the 16 POLY segments, every
+    H row carrying the same lanes. With no fraction given, A[11:0] is drawn
+    from the ends and the middle of a segment."""
+    segments = []
+    result = []
+    for _ in range(count):
+        lanes = []
+        for _ in range(8):
+            if not segments:
+                segments = list(range(16))
+                rng.shuffle(segments)
+            if fraction is None:
+                low = rng.choice([0, 1, 0x7FF, 0x800, 0xFFE, 0xFFF, rng.randrange(0x1000)])
+            else:
+                low = fraction
+            lanes.append(ops.to_signed(segments.pop() << 12 | low, 16))
+        lanes += [rng.randrange(-32768, 32768), rng.randrange(-32768, 32768)]
+        result.append(lanes_subcarrier([lanes] * 4, 0))
+    return result
+
+
+def tile_blocks(edges, count):
+    """Eight blocks of edge subcarriers, one per tile, each led by one of the
+    all -1.0, all +1.0 and all zero subcarriers, alternating between the
+    smallest and the largest noise variance."""
+    extremes, mixed = edges[:3], edges[3:]
+    blocks = []
+    for tile in range(8):
+        sigma2 = 8 if tile % 2 == 0 else 32767
+        chosen = [extremes[tile % 3]] + mixed[(count - 1) * tile:(count - 1) * (tile + 1)]
+        blocks.append(([Subcarrier(s.h, s.y, sigma2) for s in chosen], sigma2))
+    return blocks
+
+
+def make_read_out(name, period, words, tag_slot, blocks):
+    script = Script(name, period, [s % 4 for s in range(period)])
+    script.configure(words + broadcast(tagcfg(0, tag_slot, 0)))
+    read_out(script, blocks, tag_slot)
+    script.finish()
+
+
+def make_arith_poly(rng, edges):
+    """First with the coefficients as reset left them and no TAGCFG word, so
+    tag_slot is 0, then with two functions loaded from the store, one to
+    every tile and one to half of them, and a few COEF words on top."""
+    script = Script("arith_poly", 32, [s % 4 for s in range(32)])
+    functions = {6: distinct_function(rng, [-32768, 32767, 0]),
+                 9: distinct_function(rng, [32767, -32768, -1])}
+    for function, rows in functions.items():
+        for segment, (c0, c1, c2) in enumerate(rows):
+            script.program.coef_row(16 * function + segment, c0, c1, c2)
+    script.configure(arith_poly_words())
+
+    blocks = [(segment_subcarriers(rng, 3, 0xFFF), 8) for _ in range(8)]
+    read_out(script, blocks, 0)
+
+    script.load(6, 0xFF, functions[6])
+    script.load(9, 0x5A, functions[9])
+    extra = [ops.cfg_coef(0, 0, 12345, broadcast=True), ops.cfg_coef(0, 25, -23456, broadcast=True),
+             ops.cfg_coef(0, 47, 777, broadcast=True), ops.cfg_coef(0, 48, 4321, broadcast=True),
+             ops.cfg_coef(0, 63, -4321, broadcast=True)]
+    script.configure(extra + broadcast(tagcfg(0, 19, 0)))
+    blocks = []
+    for tile in range(8):
+        sigma2 = 8 if tile % 2 == 0 else 32767
+        chosen = segment_subcarriers(rng, 3) + [edges[tile % 3]]
+        blocks.append(([Subcarrier(s.h, s.y, sigma2) for s in chosen], sigma2))
+    read_out(script, blocks, 19)
+
+    # every coefficient bit at its other value
+    for function in (7, 10):
+        rows = [tuple(~value for value in row) for row in functions[function - 1]]
+        functions[function] = rows
+        for segment, (c0, c1, c2) in enumerate(rows):
+            script.program.coef_row(16 * function + segment, c0, c1, c2)
+    script.load(7, 0xFF, functions[7])
+    script.load(10, 0x5A, functions[10])
+    script.configure(broadcast(tagcfg(0, 19, 0)))
+    blocks = [(segment_subcarriers(rng, 3), 8) for _ in range(8)]
+    read_out(script, blocks, 19)
+    script.finish()
+
+
+def make_arith_cases(rng, edges):
+    edges = edges + edge_subcarriers(rng, 8 * 5 + 3)[3:]
+    make_read_out("arith_alu", 32, arith_alu_words(), 20, tile_blocks(edges, 6))
+    make_read_out("arith_cmp", 32, arith_cmp_words(), 7, tile_blocks(edges[:3] + edges[24:], 6))
+    make_read_out("arith_div", 64, arith_div_words(), 3, tile_blocks(edges, 6))
+    make_arith_poly(rng, edges)
+
+
 # cases
 
-def make_pass_cases(rng):
+def make_pass_cases(rng, rng_seed):
     kernel, intended = pass_kernel()
     window = kernel.window([random_subcarrier(rng, 8)] * 2)
     kernel.program("pass", window).write_file()
@@ -568,10 +802,21 @@ def make_pass_cases(rng):
     add_blocks(case, kernel, [random_block(rng, n) for n in (6, 6, 96, 96, 96, 96, 6)], intended)
     case.write()
 
-    make_framing_case(rng, kernel, intended)
+    make_framing_case(rng, kernel, intended, random.Random(rng_seed + 2000))
+    blank_program()
 
 
-def make_framing_case(rng, kernel, intended):
+def blank_program():
+    """Every context of every tile written to 0."""
+    words = [ops.ConfigWord(ops.CFG_ALU_CTX, 0, 1, pe, index, half, 0).encode()
+             for pe in range(3) for index in range(8) for half in (0, 1)]
+    words += [ops.ConfigWord(ops.CFG_SFU_CTX, 0, 1, 0, index, 0, 0).encode() for index in range(8)]
+    program = Program("blank")
+    program.config(words)
+    program.write_file()
+
+
+def make_framing_case(rng, kernel, intended, bank_rng):
     case = Case("framing")
 
     def good(count, flags=0):
@@ -623,6 +868,21 @@ def make_framing_case(rng, kernel, intended):
     bad(block_words(block, sigma2)[:13], FLAG_DROPPED)
     good(4, FLAG_INPUT_ERROR)
     good(5)
+
+    # Two blocks of over 51 subcarriers fill both banks, into the second SRAM
+    # of each. The next two are written with test_mode high, which keeps the
+    # SRAMs from being written, so they come out with the contents of the
+    # first two and their own headers.
+    old = []
+    for count in (60, 56):
+        block, sigma2 = random_block(bank_rng, count)
+        rows, _ = kernel.expected(block)
+        case.add_block(block_words(block, sigma2), rows)
+        old.append(block)
+    for previous, count in zip(old, (54, 53)):
+        block, sigma2 = random_block(bank_rng, count)
+        rows, _ = kernel.expected([Subcarrier(s.h, s.y, sigma2) for s in previous[:count]])
+        case.add_block(block_words(block, sigma2), rows, FLAG_TEST_MODE)
     case.write()
 
 
@@ -678,21 +938,10 @@ def make_directed(name, kernel, subcarrier_blocks, intended=None):
     case.write()
 
 
-def edge_blocks(rng):
-    edges = edge_subcarriers(rng, 24)
-    return [([Subcarrier(s.h, s.y, 8) for s in edges[:12]], 8),
-            ([Subcarrier(s.h, s.y, 32767) for s in edges[12:]], 32767)]
-
-
-def make_directed_cases(rng):
+def make_directed_cases(rng, arith_rng):
     kernel, intended = links_kernel()
     make_directed("links", kernel, [random_block(rng, n) for n in (5, 7, 3)], intended)
-
-    blocks = edge_blocks(rng)
-    make_directed("arith_alu", arith_alu_kernel(), blocks)
-    make_directed("arith_cmp", arith_cmp_kernel(), blocks)
-    make_directed("arith_div", arith_div_kernel(), blocks)
-    make_directed("arith_poly", arith_poly_kernel(), blocks)
+    make_arith_cases(arith_rng, edge_subcarriers(rng, 24))
 
 
 def make_poly_case(rng):
@@ -821,9 +1070,9 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
     rng = random.Random(args.seed)
-    make_pass_cases(rng)
+    make_pass_cases(rng, args.seed)
     make_pipe_cases(rng)
-    make_directed_cases(rng)
+    make_directed_cases(rng, random.Random(args.seed + 1000))
     make_poly_case(rng)
     try:
         make_mmse_cases(rng)
