@@ -78,3 +78,13 @@ that involve the SRAMs rest on their typical-only models and are estimates.
      - 
      - 
      - bench pass, coverage 96%/96%, mutants 70%/60%
+   * - bench-mutants-2
+     - commit after a first check of 02:00
+     - top
+     - function checks
+     - 
+     - 
+     - 
+     - 
+     - 
+     - bench pass, coverage 96.7%/95.9%, mutants 100%/90%
