@@ -79,7 +79,7 @@ that involve the SRAMs rest on their typical-only models and are estimates.
      - 
      - bench pass, coverage 96%/96%, mutants 70%/60%
    * - bench-mutants-2
-     - commit after a first check of 02:00
+     - e249834
      - top
      - function checks
      - 
