@@ -182,3 +182,12 @@ load_ff = 5
 [[timing.port]]
 name = "clk"
 driver = "BUFx4_ASAP7_75t_L"
+
+# SRAM models for the top's bench, in which the tile is tested
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macro/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macro/fakeram_256x64.sv"]
