@@ -5,6 +5,11 @@ LAYPNR ?= /usr/local/bin/laypnr
 POPPY ?= poppy
 EQCHECK ?= eqcheck
 
+# Flat timing across the levels
+# The top's SPEF names its clock trunk nets as the buffers that drive them,
+# which OpenSTA reads as instance pins, so the layout tool times it.
+FLAT_TIMER ?= $(LAYPNR) -no_splash -no_init -threads 1 -exit
+
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_WORK ?= $(CURDIR)/build/flow
 FLOW_CORES ?= 6
