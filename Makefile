@@ -1,6 +1,7 @@
 # Phasmid-CGRA: simulation, layout and sign-off targets
 
 include tools/tools.mk
+include tools/sim.mk
 
 SIGNOFF ?= signoff
 PYTHON ?= python3
@@ -41,8 +42,9 @@ layout:
 	$(MAKE) early-tile
 	$(MAKE) early-top
 
+ALIGN_STAGE ?= 3_3_place_gp
 alignment-top:
-	$(PYTHON) scripts/check_alignment.py --def $(top_results)/3_3_place_gp.def --lef $(call views_dir,tile)/phasmid_tile.lef
+	$(PYTHON) scripts/check_alignment.py --def $(top_results)/$(ALIGN_STAGE).def --lef $(call views_dir,tile)/phasmid_tile.lef
 
 early-tile:
 	$(SIGNOFF) run signoff/phasmid_tile.toml --early $(tile_results)/3_3_place_gp.def --out $(CHECKS)/tile_early
@@ -63,3 +65,42 @@ tile:
 	$(MAKE) eco-tile
 	$(MAKE) final-tile
 	$(MAKE) abstract-tile
+
+# Own checks on the final layouts
+# Flat timing of the top with every tile copy, per sign-off mode and
+# corner; clock skew and insertion across both levels from those sessions;
+# SLVT share of each level.
+FLAT_WORK ?= $(CHECKS)/flat
+FLAT_TOP_NETLIST ?= $(top_results)/6_final.v
+FLAT_TOP_SPEF ?= $(top_results)/6_final.spef
+FLAT_TILE_NETLIST ?= $(tile_results)/6_final.v
+FLAT_TILE_SPEF ?= $(tile_results)/6_final.spef
+FLAT_SESSIONS = func-SS shift-SS func-FF shift-FF
+flat_libs = $(filter-out $(call views_dir,tile)/%,$(call orfs_var,top,$(if $(filter SS,$(1)),SLOW,FAST)_LIB_FILES))
+
+.PHONY: own-checks flat-timing clock-balance vt-share
+own-checks: flat-timing
+	$(MAKE) clock-balance
+	$(MAKE) vt-share
+	$(MAKE) scan-sim-tile
+	$(MAKE) scan-sim-top
+	$(MAKE) reset-sim
+	$(MAKE) alignment-top ALIGN_STAGE=6_final
+
+flat-timing: $(addprefix flat-timing-,$(FLAT_SESSIONS))
+flat-timing-%:
+	mkdir -p $(FLAT_WORK)
+	FLAT_DESIGN=$(call design_name,top) FLAT_SDC=constraints/phasmid_top.sdc \
+	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+	FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TILE_SPEF=$(FLAT_TILE_SPEF) \
+	SIGNOFF_MODE=$(word 1,$(subst -, ,$*)) FLAT_CORNER=$(word 2,$(subst -, ,$*)) \
+	FLAT_LIBS="$(call flat_libs,$(word 2,$(subst -, ,$*)))" FLAT_OUT=$(FLAT_WORK)/$* \
+	$(FLAT_TIMER) scripts/flat_timing.tcl > $(FLAT_WORK)/$*.log 2>&1 || (grep -E '^(FAIL|PASS|LINK|Error)' $(FLAT_WORK)/$*.log; exit 1)
+	grep -E '^(PASS|LINK|CHECK)' $(FLAT_WORK)/$*.log
+
+clock-balance:
+	$(PYTHON) scripts/clock_balance.py $(addsuffix /arrivals.tsv,$(addprefix $(FLAT_WORK)/,$(FLAT_SESSIONS))) \
+		--clocks clk --max-skew 100 --max-insertion 595 --max-neighbour 30
+
+vt-share:
+	$(PYTHON) scripts/vt_share.py --max-slvt 25 tile=$(tile_results)/6_final.v top=$(top_results)/6_final.v
