@@ -52,19 +52,20 @@ early-tile:
 early-top:
 	$(SIGNOFF) run signoff/phasmid_top.toml --early $(top_results)/3_3_place_gp.def --out $(CHECKS)/top_early
 
-# Tile to GDS and its views for the top
-.PHONY: tile
+# Each level to GDS; the tile also writes its views for the top
+LAYOUT_STAGES = synth floorplan gp place cts grt route eco final
+.PHONY: tile top signoff
 tile:
-	$(MAKE) synth-tile
-	$(MAKE) floorplan-tile
-	$(MAKE) gp-tile
-	$(MAKE) place-tile
-	$(MAKE) cts-tile
-	$(MAKE) grt-tile
-	$(MAKE) route-tile
-	$(MAKE) eco-tile
-	$(MAKE) final-tile
-	$(MAKE) abstract-tile
+	for stage in $(LAYOUT_STAGES) abstract; do $(MAKE) $$stage-tile || exit 1; done
+
+top: tile
+	for stage in $(LAYOUT_STAGES); do $(MAKE) $$stage-top || exit 1; done
+
+# Sign-off of both levels from a clean build, then the own checks
+signoff: top
+	$(SIGNOFF) run signoff/phasmid_tile.toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/phasmid_top.toml -j $(SIGNOFF_CORES)
+	$(MAKE) own-checks
 
 # Own checks on the final layouts
 # Flat timing of the top with every tile copy, per sign-off mode and
