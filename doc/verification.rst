@@ -103,25 +103,26 @@ the design review that the run covers.
        cycle early or late changes the rows.
      - R4
    * - ``arith``
-     - Four small programs, sent to every tile at once with broadcast words
-       and fed with edge values (full scale, zero, rounding ties, segment
-       boundaries), with a core reset between them. Each program is played
-       as one block per tile, and each block is read out by its own tile
-       (see below), so every tile's ALU PEs, SFU, both result words and all
-       eight contexts of every PE and of the SFU are checked. The programs
-       cover accumulator saturation, MAC, MSU and ACA in every PE, product
-       and output rounding, MUL, ADD, SUB, SLA, SRA over 15 bits, MIN, MAX,
-       LT, immediates and a register preload; DIV with a zero divisor,
-       negative operands and saturation, SQRT of zero, of negative values
-       and with a negative B; POLY over all segments; a divide issued while
-       the unit is busy and a POLY result meeting a divide result (both set
-       the slot-conflict bit). POLY first runs on the coefficients left by
-       reset with no ``TAGCFG`` word, then on two functions loaded from the
-       store (one to every tile, one to four tiles) with a few broadcast
-       ``COEF`` words on top (entries 48 and 63 must be ignored), then on
-       the bitwise complement of both, so that every coefficient bit is seen
-       at both values. The tag slots are chosen so that a staged word sits
-       one slot from its tag load, and a tag slot off by one bit moves rows.
+     - Six small programs, fed with edge values (full scale, zero, rounding
+       ties, segment boundaries), with a core reset between them. Each
+       program is played as one block per tile, and each block is read out
+       by its own tile (see below), so every tile's ALU PEs, SFU, both
+       result words and all eight contexts of every PE and of the SFU are
+       checked. The programs cover accumulator saturation, MAC, MSU and ACA
+       in every PE, product and output rounding, MUL, ADD, SUB, SLA, SRA
+       over 15 bits, MIN, MAX, LT, immediates and a register preload; DIV
+       with a zero divisor, negative operands and saturation, SQRT of zero,
+       of negative values and with a negative B; POLY over all segments; a
+       divide issued while the unit is busy and a POLY result meeting a
+       divide result (both set the slot-conflict bit). POLY first runs on
+       the coefficients left by reset with no ``TAGCFG`` word, then on two
+       functions loaded from the store (one to every tile, one to four
+       tiles) with a few broadcast ``COEF`` words on top (entries 48 and 63
+       must be ignored), then on the bitwise complement of both, so that
+       every coefficient bit is seen at both values. The tag slots are
+       chosen so that a staged word sits one slot from its tag load, and a
+       tag slot off by one bit moves rows. The last two programs are
+       described under Edge programs below.
      - R5
    * - ``reset_core``
      - ``rst_n`` alone, ten times in mid-traffic, at each phase of a stream
@@ -198,6 +199,56 @@ the design review that the run covers.
 All twelve runs together take about 14 s in Verilator
 (``verilator --binary --timing``), of which ``arith`` takes 4 s.
 
+Edge programs
+~~~~~~~~~~~~~
+
+The ``arith_round`` and ``arith_sat`` programs hold the cases that the
+earlier four reach in only some PEs or some tiles.
+
+In ``arith_round`` every PE shifts two y lanes right with rounding (PE0 by
+1, PE1 by 2, PE2 by 3 bits). Each block has eight subcarriers, and across
+them the three low bits of each PE's two lanes take all eight patterns with
+each sign, so every PE rounds ties, and values just below and above one
+half, both positive and negative. PE2 also reads feed lane 13 as source A,
+which must read 0. PE0 subtracts with an output shift of 21, which SUB must
+ignore.
+
+In ``arith_sat`` the operands come from registers loaded over the
+configuration bus. Each PE adds three products of -32768 by -32768, so the
+accumulator is held at 2^31 - 1, then subtracts two more and writes out
+-1. It then starts again with three subtractions, which hold it at -2^31,
+and adds two, which gives 0. A limit that is off in any bit changes one of
+these results. PE1 also reads the negative limit with ``ACC`` and an
+output shift of 16, and its write-out after the positive limit uses an
+output shift of 16 in the odd tiles and 0 in the even ones. PE0 takes its
+-32768 from a register that PE1 writes, so a write from one PE into
+another's register file is seen.
+
+The configuration of ``arith_sat`` is built to show decoding faults:
+
+- The ``RF`` words to PE2 come after its contexts and use the indices of
+  contexts in use, so an ``RF`` word taken as a context word stops PE2.
+- Each tile gets its own PE2 register value and its own high half of one
+  PE1 context, as words addressed by hop count, and these values reach the
+  rows, so the tiles' rows all differ.
+- Before the first block, tile 0 is started alone by a ``START`` word
+  addressed by hop count. A ``TAGCFG`` word that would stop it from staging
+  is sent to it while it runs, which it must refuse with ``ERROR`` bit 4.
+  A ``STOP`` word addressed by hop count then stops it again.
+- Before each later block, the reading tile gets its ``TAGCFG`` word
+  (``tag_src`` 0) again, right after the word that switches the previous
+  tile to ``tag_src`` 1. A tile that took a word addressed to another tile
+  would stage its own rows and replace the reading tile's.
+- A ninth block gives tile 0 P = 8 and ``tag_src`` 0 and starts it alone
+  before the array's START. Tile 0 must refuse the ``PERIOD`` word of that
+  START and set ``ERROR`` bit 4. At P = 8 it never reaches its contexts or
+  its tag slot, so it stages nothing and tile 7 reads the block. A tile 0
+  that took the refused word would run at P = 32 and replace tile 7's rows
+  with its own.
+
+The two result words of a tile share its four staging lanes, so both
+programs write every lane of word 0 before the first lane of word 1.
+
 Reading out one tile at a time
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -270,8 +321,9 @@ line that names the command that wrote them.
    * - ``links``
      - 32
      - the link timing pattern of the ``links`` run
-   * - ``arith_alu``, ``arith_cmp``, ``arith_div``, ``arith_poly``
-     - 32, 32, 64, 32
+   * - ``arith_alu``, ``arith_cmp``, ``arith_div``, ``arith_poly``,
+       ``arith_round``, ``arith_sat``
+     - 32, 32, 64, 32, 32, 32
      - the edge programs of the ``arith`` run, each with its own blocks
    * - ``blank``
      -
@@ -354,6 +406,27 @@ Each check was seen to fail on a copy of the RTL with one fault planted.
    * - bit 1 of tile 7's ``tag_slot`` stuck at 0
      - ``arith``
      - word 1 of the first row of every ``arith_div`` block differs
+   * - PE1's readout rounds negative ties toward zero
+     - ``arith``
+     - lane 4 of the ``arith_round`` rows that tile 0 reads differs
+   * - PE2 reads feed lanes 8 to 15 as lanes 0 to 7 on source A
+     - ``arith``
+     - lanes 6 and 7 of the ``arith_round`` rows differ
+   * - PE0 gives 0 for a SUB with an output shift over 15
+     - ``arith``
+     - lane 3 of the ``arith_round`` rows differs
+   * - PE1's positive 32-bit limit reads -1
+     - ``arith``
+     - lane 1 of the ``arith_sat`` rows is -32768
+   * - PE writes into PE0's register file lost
+     - ``arith``
+     - lane 0 of the ``arith_sat`` rows differs
+   * - ``START`` and ``STOP`` words addressed by hop count ignored
+     - ``arith``
+     - ``ERROR`` bit 4 clear after the refused ``TAGCFG`` word
+   * - a ``PERIOD`` word taken by a tile that refuses it
+     - ``arith``
+     - the last ``arith_sat`` block comes out with tile 0's rows
 
 Running
 -------

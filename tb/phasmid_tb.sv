@@ -793,6 +793,8 @@ module phasmid_tb;
     run_script("arith_div", 0);
     run_script("arith_cmp", 0);
     run_script("arith_poly", 0);
+    run_script("arith_round", 0);
+    run_script("arith_sat", 0);
   endtask
 
   // 5: core reset alone in mid-traffic, at each phase of a stream transfer

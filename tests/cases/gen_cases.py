@@ -778,12 +778,175 @@ def make_arith_poly(rng, edges):
     script.finish()
 
 
+def arith_round_words():
+    """Readout rounding in every PE, feed lanes 8 to 15 as source A, and SUB
+    with an output shift over 15. Word 0 is issued in slots 8 to 11 and word
+    1 in slots 12 to 15, because the two words share the four staging
+    lanes."""
+    words = []
+    words += context_words(0, 0, start=8, len_m1=1, op=ops.SRA, a_kind=ops.SRC_FEED, a_idx=8, a_step=1,
+                           d_kind=ops.DST_RES, d_idx=0, d_step=1, osh=1)
+    words += context_words(2, 1, start=10, op=ops.ADD, a_kind=ops.SRC_FEED, a_idx=13,
+                           b_kind=ops.SRC_FEED, b_idx=8, d_kind=ops.DST_RES, d_idx=2)
+    words += context_words(0, 1, start=11, op=ops.SUB, a_kind=ops.SRC_FEED, a_idx=10,
+                           b_kind=ops.SRC_FEED, b_idx=11, d_kind=ops.DST_RES, d_idx=3, osh=21)
+    words += context_words(1, 0, start=12, len_m1=1, op=ops.SRA, a_kind=ops.SRC_FEED, a_idx=8, a_step=1,
+                           d_kind=ops.DST_RES, d_idx=4, d_step=1, osh=2)
+    words += context_words(2, 0, start=14, len_m1=1, op=ops.SRA, a_kind=ops.SRC_FEED, a_idx=8, a_step=1,
+                           d_kind=ops.DST_RES, d_idx=6, d_step=1, osh=3)
+    return words
+
+
+def rounded_lanes(subcarrier):
+    y = subcarrier.y
+    return [ops.rsh(y[0][0], 1), ops.rsh(y[1][1], 1), y[2][0], subcarrier.sigma2,
+            ops.rsh(y[0][0], 2), ops.rsh(y[1][1], 2), ops.rsh(y[2][0], 3), ops.rsh(y[3][1], 3)]
+
+
+def rounding_value(rng, pattern, negative):
+    """A sample whose three low bits are the given pattern."""
+    high = rng.randrange(-4096, 0) if negative else rng.randrange(0, 4096)
+    return high << 3 | pattern
+
+
+def rounding_blocks(rng, count):
+    """One block per tile. In every block each PE's pair of y lanes sweeps the
+    eight patterns of the three bits that a shift of 1 to 3 drops, once with
+    each sign, so that every PE rounds ties, and values below and above one
+    half, of both signs."""
+    blocks = []
+    for tile in range(8):
+        sigma2 = 8 if tile % 2 == 0 else 32767
+        subcarriers = []
+        for index in range(count):
+            lanes_by_row = []
+            for row in range(4):
+                lanes = [rng.randrange(-32768, 32768) for _ in range(8)]
+                lanes.append(rounding_value(rng, index % 8, index % 2 == 0))
+                lanes.append(rounding_value(rng, index % 8, index % 2 == 1))
+                lanes_by_row.append(lanes)
+            subcarriers.append(lanes_subcarrier(lanes_by_row, sigma2))
+        blocks.append((subcarriers, sigma2))
+    return blocks
+
+
+def play_checked(script, subcarriers, sigma2, lanes):
+    """Plays a block and holds the model's rows to the lanes that the
+    program was written to give."""
+    script.play(subcarriers, sigma2)
+    rows = script.case.rows[len(script.case.rows) - len(subcarriers):]
+    if rows != rows_from_lanes([lanes(s) for s in subcarriers]):
+        raise SystemExit(f"{script.name}: model rows differ from the program's intent "
+                         f"in block {len(script.case.blocks) - 1}")
+
+
+def make_arith_round(rng):
+    tag_slot = 4
+    script = Script("arith_round", 32, [s % 4 for s in range(32)])
+    script.configure(arith_round_words() + broadcast(tagcfg(0, tag_slot, 0)))
+    for tile, (subcarriers, sigma2) in enumerate(rounding_blocks(rng, 8)):
+        if tile:
+            script.configure(tagcfg(tile - 1, tag_slot, 1))
+        play_checked(script, subcarriers, sigma2, rounded_lanes)
+    script.finish()
+
+
+SATURATE_SLOTS = 8
+
+
+def arith_sat_words():
+    """Each PE drives its accumulator into positive and then negative 32-bit
+    saturation with three products of -32768 by -32768, and brings it back
+    with two more, so that every bit of both limits reaches the output.
+    PE0 takes its -32768 from a register that PE1 writes, and PE1 also reads
+    the negative limit with ACC. Word 0 is issued up to slot 17 and word 1
+    after it."""
+    first = SATURATE_SLOTS
+    words = []
+    words += context_words(1, 7, **mov(ops.SRC_RF, 0, 0, ops.DST_RF, 3, 0, 0, 1, dst_pe=0))
+    for pe in range(3):
+        source = 3 if pe == 0 else 0
+        negative = first + (5 if pe == 0 else 6)
+        words += context_words(pe, 0, start=first, len_m1=2, op=ops.MAC, a_kind=ops.SRC_RF, a_idx=source,
+                               b_kind=ops.SRC_RF, b_idx=0, clr=1)
+        words += context_words(pe, 1, start=first + 3, len_m1=1, op=ops.MSU, a_kind=ops.SRC_RF, a_idx=0,
+                               b_kind=ops.SRC_RF, b_idx=0, d_kind=ops.DST_RES, d_idx=pe)
+        words += context_words(pe, 2, start=negative, len_m1=2, op=ops.MSU, a_kind=ops.SRC_RF, a_idx=0,
+                               b_kind=ops.SRC_RF, b_idx=0, clr=1)
+        recover = negative + (5 if pe == 1 else 3)
+        words += context_words(pe, 3, start=recover, len_m1=1, op=ops.MAC, a_kind=ops.SRC_RF, a_idx=0,
+                               b_kind=ops.SRC_RF, b_idx=0, d_kind=ops.DST_RES, d_idx=[3, 5, 6][pe])
+    words += context_words(1, 4, start=first + 10, op=ops.ACC, d_kind=ops.DST_RES, d_idx=4, osh=16)
+    words += context_words(2, 4, **mov(ops.SRC_RF, 2, 0, ops.DST_RES, 7, 0, first + 13, 1))
+
+    # The RF words follow the contexts and use the indices of contexts in
+    # use, so that a word of the wrong kind taken as a context shows.
+    for pe in range(3):
+        words += broadcast([ops.cfg_rf(0, pe, 0, -32768), ops.cfg_rf(0, pe, 1, 32767)])
+    return words
+
+
+def tile_register(tile):
+    return 1000 * (tile + 1) - 4321 * (tile % 3)
+
+
+def tile_words(tile):
+    """A register value of each tile's own, and the output shift of PE1's
+    write-out after positive saturation, which odd tiles take as 16."""
+    recover = ops.AluContext(start=SATURATE_SLOTS + 3, len_m1=1, op=ops.MSU, a_kind=ops.SRC_RF,
+                             b_kind=ops.SRC_RF, d_kind=ops.DST_RES, d_idx=1, osh=16 * (tile % 2))
+    words = [ops.cfg_alu_ctx(tile, 1, 1, recover)[1]]
+    words += [ops.cfg_rf(tile, 2, 2, tile_register(tile))]
+    return words
+
+
+def make_arith_sat(rng):
+    """Register and context words are sent to one tile at a time by hop
+    count. Tile 0 is first started alone, refuses a TAGCFG word while it
+    runs, and is stopped again. Before each later block the reading tile
+    gets its TAGCFG word again, right after the word to the tile that read
+    the last block."""
+    tag_slot = 12
+    script = Script("arith_sat", 32, [s % 4 for s in range(32)])
+    words = arith_sat_words()
+    for tile in range(8):
+        words += tile_words(tile)
+    script.configure(words + broadcast(tagcfg(0, tag_slot, 0)))
+
+    program = script.program
+    program.config([ops.cfg_command(ops.CFG_START, 0, broadcast=False)])
+    program.config(tagcfg(0, tag_slot, 1))
+    program.check(REG_ERROR, 0, 0)
+    program.check(REG_ERROR, 1 << (TILE_ERROR_SHIFT + 2), 0x3F)
+    program.config([ops.cfg_command(ops.CFG_STOP, 0, broadcast=False)])
+    program.check_errors(1 << (TILE_ERROR_SHIFT + 2))
+    program.check(REG_ERROR, 0, 0x3F)
+
+    for tile in range(8):
+        if tile:
+            script.configure(tagcfg(tile - 1, tag_slot, 1) + tagcfg(tile, tag_slot, 0))
+        block, sigma2 = random_block(rng, 2)
+        lanes = [-1, -1 if tile % 2 == 0 else 0, -1, 0, -32768, 0, 0, tile_register(tile)]
+        play_checked(script, block, sigma2, lambda subcarrier: lanes)
+
+    # Tile 0 is given P = 8 and started alone, so it refuses the PERIOD word
+    # of the next START and stays silent, because its contexts and tag slot
+    # lie past slot 7. Tile 7 reads the block again.
+    script.configure([ops.cfg_period(8, 0, broadcast=False)] + tagcfg(0, tag_slot, 0)
+                     + [ops.cfg_command(ops.CFG_START, 0, broadcast=False)])
+    block, sigma2 = random_block(rng, 2)
+    play_checked(script, block, sigma2, lambda subcarrier: lanes)
+    script.finish()
+
+
 def make_arith_cases(rng, edges):
     edges = edges + edge_subcarriers(rng, 8 * 5 + 3)[3:]
     make_read_out("arith_alu", 32, arith_alu_words(), 20, tile_blocks(edges, 6))
     make_read_out("arith_cmp", 32, arith_cmp_words(), 7, tile_blocks(edges[:3] + edges[24:], 6))
     make_read_out("arith_div", 64, arith_div_words(), 3, tile_blocks(edges, 6))
     make_arith_poly(rng, edges)
+    make_arith_round(rng)
+    make_arith_sat(rng)
 
 
 # cases
