@@ -61,6 +61,11 @@ if {![info exists ::timing_view]} {
 set_load 2 $link_outputs
 set_load 5 $strip_outputs
 
+# The last tile's buses leave through the end column and run down it to the
+# strip, up to 100 um of wire, where the timing view must still meet its
+# 320 ps slew limit. Every copy therefore drives its bus outputs for 20 fF.
+set_load 20 [get_ports {cfg_out_* res_out_*}]
+
 # Port budgets
 # They count from the mean clock arrival at the tile's registers once the
 # tree is built, and from the ideal edge before it.

@@ -88,3 +88,23 @@ that involve the SRAMs rest on their typical-only models and are estimates.
      - 
      - 
      - bench pass, coverage 96.7%/95.9%, mutants 100%/90%
+   * - tile-route-2
+     - 1d94696 with the bus output loads
+     - tile
+     - GDS, ECO, views, sign-off
+     - +58.4 ps
+     - 0
+     - +9.4 ps (FF)
+     - 0
+     - 0 (router and sign-off drc)
+     - 3,584 um2, 58.12%
+   * - top-route-1
+     - 1d94696 with this run's flow, views of tile-route-2
+     - top
+     - GDS, ECO, sign-off, flat timing
+     - +108.1 ps (+47.8 ps flat)
+     - 0
+     - +7.1 ps (FF; +10.5 ps flat)
+     - 0
+     - 0 (router and sign-off drc)
+     - 3,451 um2 of standard cells

@@ -29,6 +29,33 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+
+# Inputs without a port buffer
+# Setup repair after the tree may remove an input's buffer (the top's
+# in_valid lost its own there), and sign-off wants one on every port. Each
+# such input gets a buffer back ahead of the repair below.
+set port_buffer [lindex [get_lib_cells */$::env(SCAN_PORT_BUFFER)] 0]
+set clock_sources {}
+foreach clock [all_clocks] {
+  lappend clock_sources {*}[lmap source [get_property $clock sources] {get_full_name $source}]
+}
+foreach port [all_inputs] {
+  set net [get_nets -quiet -of_objects $port]
+  if {$net eq "" || [get_full_name $port] in $clock_sources} continue
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  set buffered [llength $loads]
+  foreach load $loads {
+    set cell [get_property [get_cells -of_objects $load] liberty_cell]
+    if {$cell eq "" || ![get_property $cell is_buffer]} {
+      set buffered 0
+    }
+  }
+  if {[llength $loads] && !$buffered} {
+    insert_buffer -buffer_cell $port_buffer -net $net -buffer_name port_buffer -net_name port_net
+    utl::info FLW 898 "[get_full_name $port] buffered again."
+  }
+}
+
 repair_timing -setup -repair_tns $::env(TNS_END_PERCENT)
 
 # Hold with delay cells, as in the earlier steps

@@ -41,11 +41,41 @@ proc drop_unloaded {net keep} {
   }
 }
 
+# Net that a chain's flops start from: the head port's buffer, or the scan
+# output of a hardened block ahead of them, behind any repair cells
+proc chain_start {net keep} {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return [list $net {}]
+    }
+    set inst [$driver getInst]
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend inputs $iterm
+      }
+    }
+    if {[string match $keep [$inst getName]] || [llength $inputs] != 1} {
+      lassign [$driver getAvgXY] - x y
+      return [list $net [list $x $y]]
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+}
+
 # Chains as stitched after global placement
 set chains [dict create]
 set file [open $::env(RESULTS_DIR)/scan_chains.txt]
 while {[gets $file line] >= 0} {
   regexp {^(\d+) (.*)$} $line -> chain name
+  # A hardened block's chain (INST/PIN) stays where it is, ahead of the flops.
+  if {[string first / $name] >= 0} continue
   dict lappend chains $chain [$block findInst $name]
 }
 close $file
@@ -58,9 +88,10 @@ dict for {chain flops} $chains {
     dict lappend leaves [[$flop findITerm CLK] getNet] $flop
   }
 
+  lassign [chain_start [[[lindex $flops 0] findITerm SI] getNet] scan_in_buffer_*] start here
+
   # Within a leaf, each next flop is the nearest one left
   set order {}
-  set here [[$block findInst "scan_in_buffer_$chain"] getLocation]
   dict for {leaf members} $leaves {
     while {[llength $members]} {
       set best 0
@@ -89,7 +120,7 @@ dict for {chain flops} $chains {
   }
 
   # Stitch in the new order
-  set previous [$block findNet "scan_in_$chain"]
+  set previous $start
   foreach flop $order {
     [$flop findITerm SI] connect $previous
     set previous [[$flop findITerm QN] getNet]

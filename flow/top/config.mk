@@ -116,15 +116,17 @@ export POST_FLOORPLAN_TCL = $(COMMON_DIR)/scan_swap.tcl
 export SCAN_ENABLE_PORT = scan_en
 
 # Layers
-# M8 and M9 carry only the supply mesh.
+# M8 and M9 carry only the supply mesh. Clock nets that reach no register
+# or macro pin make up the trunk and run on M6 and M7.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-export MIN_CLK_ROUTING_LAYER = M5
+export MIN_CLK_ROUTING_LAYER = M6
 
 # Placement
 # The strip is far below the density target, so cells gather at the SRAM
-# pins and the tile feed pins that pull them.
-export PLACE_DENSITY = 0.60
+# pins and the tile feed pins that pull them. At 0.60 the logic beside the
+# SRAM edges left M4 and M6 edges over capacity at global route.
+export PLACE_DENSITY = 0.45
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
@@ -135,3 +137,30 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/scan_stitch.tcl
 export SCAN_CHAINS = 9
 export SCAN_BAND = 5.4
 export SCAN_PORT_BUFFER = BUFx3_ASAP7_75t_L
+
+# Clock tree
+# LVT clock buffers, as in the tile. The tree is built for the strip's
+# registers, the tiles get an H-tree of their own, and each SRAM gets a
+# buffer beside the nearest register leaf. The strip's registers trail the
+# tile pins by TILE_CLOCK_LATENCY, the tile's mean clock latency at the slow
+# corner as its sign-off reads it.
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export SRAM_MASTER_PATTERN = fakeram_*
+export MACRO_CLOCK_PIN = clk
+export TILE_CLOCK_LATENCY = 186
+export PRE_CTS_TCL = $(TOP_DIR)/cts_setup.tcl
+export POST_CTS_TCL = $(TOP_DIR)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 10
+export HOLD_CELLS = HB*xp67_ASAP7_75t_*
+
+# Global route
+# The hook repairs on the global routes in place of the flow's own step.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/grt_repair.tcl
+
+# GDS
+# The tile's own layout goes into the merge. The SRAMs have none, which the
+# platform allows.
+export TILE_GDS ?= $(abspath $(WORK_HOME)/results/$(PLATFORM)/phasmid_tile/base/6_final.gds)
+export ADDITIONAL_GDS = $(TILE_GDS)

@@ -173,17 +173,21 @@ if {[llength $inputs] != 4 || [llength $outputs] != 2 || [llength $store] != 1} 
 set sram_y [expr {[$core yMin] + round($::env(SOUTH_BAND) * $dbu)}]
 set sram_column [expr {round($::env(SRAM_COLUMN) * $dbu)}]
 
+# SRAMs that stand back to back keep 72 nm apart, the M4 spacing of wide
+# metal, because their obstructions cover them whole.
+set back_gap [expr {round(0.072 * $dbu)}]
+
 # Coefficient store, pins west to the host logic
 set x [on_site [expr {[$core xMin] + round($::env(HOST_WIDTH) * $dbu)}]]
 place [lindex $store 0] $x $sram_y R0
-set x [on_site [[[lindex $store 0] getBBox] xMax]]
+set x [on_site [expr {[[[lindex $store 0] getBBox] xMax] + $back_gap}]]
 
 # Input SRAMs as two facing pairs, index 2 * bank + half
 foreach {west east} $inputs {
   place $west $x $sram_y MY
   set x [on_site [expr {[[$west getBBox] xMax] + $sram_column}]]
   place $east $x $sram_y R0
-  set x [on_site [[$east getBBox] xMax]]
+  set x [on_site [expr {[[$east getBBox] xMax] + $back_gap}]]
 }
 
 # Output SRAMs as one facing pair centred under the last tile
