@@ -81,6 +81,8 @@ flat_libs = $(filter-out $(call views_dir,tile)/%,$(call orfs_var,top,$(if $(fil
 
 .PHONY: own-checks flat-timing clock-balance vt-share
 own-checks: flat-timing
+	$(MAKE) check-tile STAGE=6_final
+	$(MAKE) check-top STAGE=6_final
 	$(MAKE) clock-balance
 	$(MAKE) vt-share
 	$(MAKE) scan-sim-tile
