@@ -686,7 +686,53 @@ may have written the coefficient store. An APB reset alone clears the APB
 registers and drops the request; the core finishes a command that it had
 already taken.
 
-Sizing
-------
+Floorplan
+---------
 
-``ALU_PES`` is set from the first synthesis. See the run records.
+The tile is 46.368 x 139.05 um (width to height 1:3) with its core 0.54 um
+inside the die, sized so that cells and taps fill 58% of the core on the
+final layout. Its east and west bus and link pins stand at the same heights
+on both edges on M4 and M6, and the feed, clock, reset, scan and error pins
+lie on the south edge on M5, with the clock pin at its centre. Signals use
+M1 to M6; the supply has M1/M2 rails, M5/M6 straps and pins on M6. The
+placer places the PEs freely, because fenced regions stacked from the south
+cost 22% more wire and 55 ps of slack in trials (run tile-place-1).
+
+The top is 435.6 um wide: eight tiles in R0 along the north edge with
+5.04 um channels, and a 10.08 um routing column at each end that carries
+tile 0's west pins and tile 7's east pins down to the strip. The strip sits
+below the tiles across a 5 um channel, with the SRAMs upright (their pins
+face the logic that uses them): the coefficient store and APB logic at the
+west end, the four input SRAMs with the writer and feeder in the west half,
+and the two output SRAMs with the collector and streamer under tile 7. The
+stream pins lie on the south edge under their SRAMs, in the order the
+interface specification gives, and APB, clocks, resets and scan on the west
+edge. Top signals use M1 to M7; M8 and M9 carry a supply mesh fed from bumps
+on M9, each rail on a 50 um grid with the rails offset by 25 um. No cell
+sits in a channel.
+
+Clocking
+--------
+
+``clk`` enters on the west edge. An H-tree of LVT buffers on M6 and M7 in
+the strip's top row brings it to each tile's clock pin with the same wire
+and cells, and each tile builds its own tree below its pin (216 ps at the
+latest, budget 260 ps). The strip's registers have a tree of their own that
+trails the tile pins by the tile's mean latency, so that registers of both
+levels see the clock together, and each SRAM has a buffer fed from its
+nearest register leaf. The budgets are 565 ps of insertion before the 5%
+late derate (280 ps trunk, 260 ps tile, 25 ps in hand), 595 ps after it,
+100 ps of skew across both levels, and 30 ps between neighbouring tiles'
+clock pins. The tile's link hold budget covers that pin imbalance plus the
+derate of the neighbour's tree and of the trunk the two tiles do not share,
+71 ps in all. ``pclk`` has its own tree at the west end. The measured
+figures are in the README and run top-route-1.
+
+Sizing and freeze
+-----------------
+
+The first synthesis gave 18,968 cells per tile with three ALU PEs and
+14,268 with two, against a plan of 26,000, so ``ALU_PES`` is 3 (run
+tile-place-1). The RTL is frozen at commit cf967e7, the RTL that the first
+sign-off of both levels judged. The kernel mapping document describes the
+configuration image and its limits.
