@@ -6,7 +6,7 @@ requirements and the plan, and a second set of cases was raised later from
 the plan alone. Each row gives the failing case, its severity, the fix in
 the specification, and the test or run that covers it. A test named here is
 a run of the top-level testbench (``+test=NAME``) or a model test
-(``tests/test_model.py``); "open" means that nothing covers the row yet.
+(``tests/test_model.py``), or a run recorded under ``runs/``.
 
 First review
 ------------
@@ -101,21 +101,24 @@ First review
        west pins and tile 7's east pins cannot be reached.
      - serious
      - A 10 um routing column at each end of the tile row.
-     - top floorplan and routing; pin alignment script (open)
+     - top routing and sign-off (run top-route-1); pin alignment script,
+       in CI and on the final layout
    * - R12
      - With each rail's bumps 100 um apart the static drop is about four
        times the limit.
      - serious
      - Bumps on M9 on a 50 um grid per rail; 0.5% of drop to the tile and
        2.5% to the top.
-     - sign-off ``ir`` at both levels (open)
+     - sign-off ``ir`` with the bump map as sources: 0.18% in the tile,
+       1.28% at the top (runs tile-route-2, top-route-1)
    * - R13
      - 300 ps of trunk and 280 ps of tile tree make 609 ps after the 5%
        derate, over 595 ps.
      - serious
      - 565 ps before derate (280 trunk, 260 tile, 25 spare), LVT clock
        cells, trunk on M6 and M7.
-     - insertion and skew script on flat timing (open)
+     - clock balance script on flat timing: 453.7 ps insertion after
+       derate, 46.7 ps skew, tile pins within 1.1 ps (run top-route-1)
 
 Second review
 -------------
@@ -169,4 +172,5 @@ Second review
      - serious
      - The tile's link and bus hold budget covers the pin imbalance plus
        those derates.
-     - tile constraints; flat timing (open)
+     - tile constraints; flat timing of every link path, worst link hold
+       +197.9 ps at SS (run own-checks-1)
