@@ -108,3 +108,23 @@ that involve the SRAMs rest on their typical-only models and are estimates.
      - 0
      - 0 (router and sign-off drc)
      - 3,451 um2 of standard cells
+   * - own-checks-1
+     - working tree after 786a035, the first routed top
+     - both
+     - flat timing, clock balance, SLVT, scan shift, reset run
+     - +47.8 ps flat (SS)
+     - 0
+     - +5.6 ps flat (FF)
+     - 
+     - 
+     - 0% SLVT; every chain shifts; no unknown control output
+   * - kernel mapping, three attempts
+     - 70ca15d (first), 9d1be6a (second and third)
+     - model
+     - front end only
+     - 
+     - 
+     - 
+     - 
+     - 
+     - full kernel did not fit: 142 of 96 contexts, then 128 of 96 slots, then about 124 of 96 slots in the column-3 tile
