@@ -281,11 +281,21 @@ Operations (``a``, ``b``: the source values; ``p`` = ``a`` * ``b`` as a
    * - 13
      - ``MOV``
      - d = ``a``
-   * - 14, 15
-     - (reserved)
-     - nothing
+   * - 14
+     - ``MACN``
+     - as ``MAC``, but the term of every odd ``off`` is subtracted
+   * - 15
+     - ``MSUN``
+     - as ``MSU``, but the term of every odd ``off`` is added
 
-``MAC``, ``MSU`` and ``ACA`` accumulate in groups. With ``grp`` = 0 the
+``MACN`` and ``MSUN`` form the real and imaginary parts of complex products
+from one operand pair. A PE that reads a stream of (a.I, a.Q) against a held
+pair (b.I, b.Q) with ``MSU`` gets -Re(a conj(b)), and one that reads the same
+stream against the pair in the order (b.Q, b.I) with ``MACN`` gets
+a.I b.Q - a.Q b.I, which is -Im(a conj(b)). Everything that this section says
+of ``MAC`` and ``MSU`` holds for them too.
+
+``MAC``, ``MSU``, ``ACA``, ``MACN`` and ``MSUN`` accumulate in groups. With ``grp`` = 0 the
 window is one group. With ``grp`` = g > 0 a group is 2^g consecutive
 offsets, starting at every multiple of 2^g, and the last group ends with the
 window. ``clr`` restarts the accumulator at the first term of every group

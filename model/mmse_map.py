@@ -238,7 +238,7 @@ def resources(image):
                 if ctx.op in ops.ACC_OPS and not ops.group_bounds(ctx.grp, off, ctx.len_m1)[1]:
                     continue
                 key = write_key(ctx, off, image.alu_pes)
-                if key is None or ctx.op == ops.NOP or ctx.op > ops.MOV:
+                if key is None or ctx.op == ops.NOP:
                     continue
                 port = key[:2] if key[0] == "rf" else key
                 land = (slot + 5) % period

@@ -334,9 +334,10 @@ class Array:
             ctx = table[slot]
             if conflict[slot]:
                 self.set_error(tile, ERR_CONFLICT)
-            if ctx is None or ctx.op == ops.NOP or ctx.op > ops.MOV:
+            if ctx is None or ctx.op == ops.NOP:
                 continue
             off = slot - ctx.start
+            op = ops.issue_op(ctx.op, off)
             a_idx = ops.step_index(ctx.a_idx, ctx.a_step, off, 4)
             b_idx = ops.step_index(ctx.b_idx, ctx.b_step, off, 4)
             if ctx.a_kind == ops.SRC_IMM:
@@ -347,13 +348,13 @@ class Array:
                 b = ctx.imm
             else:
                 b = self.source(tile, pe, ctx.b_kind, b_idx)
-            if ctx.op in ops.ACC_OPS:
-                term = ops.mac_term(ctx.op, a, b, ctx.psh)
+            if op in ops.ACC_OPS:
+                term = ops.mac_term(op, a, b, ctx.psh)
                 first, last = ops.group_bounds(ctx.grp, off, ctx.len_m1)
-                pe.acc = ops.acc_update(ctx.op, pe.acc, term, ctx.clr and first)
+                pe.acc = ops.acc_update(op, pe.acc, term, ctx.clr and first)
                 if not last:
                     continue
-            value = ops.alu_result(ctx.op, a, b, ctx.osh, pe.acc)
+            value = ops.alu_result(op, a, b, ctx.osh, pe.acc)
             if value is None or ctx.d_kind in (ops.DST_NONE, 6, 7):
                 continue
             d_idx = ops.step_index(ctx.d_idx, ctx.d_step, off, 3)

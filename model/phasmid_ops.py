@@ -4,6 +4,7 @@ Every function works on plain Python integers and follows the specification's
 sections Number formats, Contexts and SFU bit for bit.
 
     rsh(x, n), sat16(x), sat32(x)
+    issue_op(op, off) -> the operation that a context issues at offset off
     mac_term(op, a, b, psh) -> term, acc_update(op, acc, term, first) -> acc
     alu_result(op, a, b, osh, acc) -> value or None
     sfu_div(a, b, ds), sfu_sqrt(a), sfu_poly(a, coef)
@@ -19,10 +20,10 @@ INT32_MIN = -(1 << 31)
 INT32_MAX = (1 << 31) - 1
 
 # ALU operations
-NOP, MAC, MSU, ACA, MUL, ADD, SUB, SRA, SLA, MIN, MAX, LT, ACC, MOV = range(14)
-ACC_OPS = (MAC, MSU, ACA)
+NOP, MAC, MSU, ACA, MUL, ADD, SUB, SRA, SLA, MIN, MAX, LT, ACC, MOV, MACN, MSUN = range(16)
+ACC_OPS = (MAC, MSU, ACA, MACN, MSUN)
 OP_NAMES = ["NOP", "MAC", "MSU", "ACA", "MUL", "ADD", "SUB", "SRA", "SLA",
-            "MIN", "MAX", "LT", "ACC", "MOV", "RSV14", "RSV15"]
+            "MIN", "MAX", "LT", "ACC", "MOV", "MACN", "MSUN"]
 
 # source kinds
 SRC_ZERO, SRC_RF, SRC_FEED, SRC_WEST, SRC_EAST, SRC_SFU, SRC_IMM = range(7)
@@ -58,6 +59,15 @@ def sat16(x):
 
 def sat32(x):
     return INT32_MIN if x < INT32_MIN else INT32_MAX if x > INT32_MAX else x
+
+
+def issue_op(op, off):
+    """MACN and MSUN issue as MAC or MSU, with the term of every odd offset negated."""
+    if op == MACN:
+        return MSU if off & 1 else MAC
+    if op == MSUN:
+        return MAC if off & 1 else MSU
+    return op
 
 
 def mac_term(op, a, b, psh):

@@ -45,6 +45,8 @@ module alu_pe (
   localparam logic [3:0] OP_LT = 4'd11;
   localparam logic [3:0] OP_ACC = 4'd12;
   localparam logic [3:0] OP_MOV = 4'd13;
+  localparam logic [3:0] OP_MACN = 4'd14;
+  localparam logic [3:0] OP_MSUN = 4'd15;
 
   localparam logic [2:0] DEST_RF = 3'd1;
   localparam logic [2:0] DEST_SFU = 3'd5;
@@ -150,7 +152,16 @@ module alu_pe (
   logic [15:0] operand_a;
   logic [15:0] operand_b;
 
-  assign op = issue[14:11];
+  // MACN and MSUN issue as MAC or MSU, so that the term of every odd
+  // offset is negated and the rest of the pipeline sees plain MAC and MSU.
+  always_comb begin
+    case (issue[14:11])
+      OP_MACN: op = issue_offset[0] ? OP_MSU : OP_MAC;
+      OP_MSUN: op = issue_offset[0] ? OP_MAC : OP_MSU;
+      default: op = issue[14:11];
+    endcase
+  end
+
   assign index_a = issue[21:18] + step_amount(issue[23:22], issue_offset);
   assign index_b = issue[30:27] + step_amount(issue[32:31], issue_offset);
   assign dest_index = issue[40:38] + 3'(step_amount(issue[42:41], issue_offset));

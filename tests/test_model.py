@@ -70,7 +70,25 @@ def test_alu_results():
     assert ops.alu_result(ops.ACC, 0, 0, 0, 1 << 20) == 32767
     assert ops.alu_result(ops.MOV, -5, 9, 3, 0) == -5
     assert ops.alu_result(ops.NOP, 1, 1, 0, 0) is None
-    assert ops.alu_result(14, 1, 1, 0, 0) is None
+
+
+def test_negating_accumulate():
+    # terms 3*5, 7*2, 4*4, 1*9 in groups of two: MACN gives 15-14 and 16-9
+    terms = [(3, 5), (7, 2), (4, 4), (1, 9)]
+    sums = {}
+    for op in (ops.MACN, ops.MSUN):
+        acc, out = 77, []
+        for off, (a, b) in enumerate(terms):
+            issued = ops.issue_op(op, off)
+            first, last = ops.group_bounds(1, off, 3)
+            acc = ops.acc_update(issued, acc, ops.mac_term(issued, a, b, 0), first)
+            if last:
+                out.append(ops.alu_result(issued, a, b, 0, acc))
+        sums[op] = out
+    assert sums[ops.MACN] == [1, 7]
+    assert sums[ops.MSUN] == [-1, -7]
+    assert ops.issue_op(ops.MAC, 1) == ops.MAC
+    assert ops.acc_update(ops.MSU, 0, -(1 << 31), True) == (1 << 31) - 1
 
 
 # SFU

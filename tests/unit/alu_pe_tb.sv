@@ -197,6 +197,10 @@ module alu_pe_tb;
     writes = 1'b1;
 
     op_count[op]++;
+
+    // MACN and MSUN negate the term of every odd offset
+    if (op == 14) op = offset % 2 == 1 ? 2 : 1;
+    if (op == 15) op = offset % 2 == 1 ? 1 : 2;
     a_kind_count[a_kind]++;
     b_kind_count[b_kind]++;
     if (offset != 0) begin
