@@ -288,24 +288,24 @@ Operations (``a``, ``b``: the source values; ``p`` = ``a`` * ``b`` as a
      - ``MSUN``
      - as ``MSU``, but the term of every odd ``off`` is added
 
-``MACN`` and ``MSUN`` form the real and imaginary parts of complex products
-from one operand pair. A PE that reads a stream of (a.I, a.Q) against a held
-pair (b.I, b.Q) with ``MSU`` gets -Re(a conj(b)), and one that reads the same
-stream against the pair in the order (b.Q, b.I) with ``MACN`` gets
-a.I b.Q - a.Q b.I, which is -Im(a conj(b)). Everything that this section says
-of ``MAC`` and ``MSU`` holds for them too.
+``MAC``, ``MSU``, ``ACA``, ``MACN`` and ``MSUN`` are the accumulating
+operations. ``MACN``, together with ``MSU``, forms the real and imaginary parts
+of complex products from one operand pair. A PE that reads a stream of
+(a.I, a.Q) against a held pair (b.I, b.Q) with ``MSU`` gets -Re(a conj(b)),
+and one that reads the same stream against the pair in the order (b.Q, b.I)
+with ``MACN`` gets a.I b.Q - a.Q b.I, which is -Im(a conj(b)). ``MSUN``
+gives the opposite sign.
 
-``MAC``, ``MSU``, ``ACA``, ``MACN`` and ``MSUN`` accumulate in groups. With ``grp`` = 0 the
-window is one group. With ``grp`` = g > 0 a group is 2^g consecutive
-offsets, starting at every multiple of 2^g, and the last group ends with the
-window. ``clr`` restarts the accumulator at the first term of every group
-(where ``off`` is a multiple of 2^g, or 0), so the "``off`` = 0" of the
-table above reads "first term of a group". The destination is written only
-in the last slot of each group, with d = ``sat16(rsh(acc, osh))`` of the
-accumulator after that slot's term, and the destination index step uses
-that slot's offset. One context can so produce up to eight sums, each into
-its own register or lane. Other operations write in every slot of the
-window.
+The accumulating operations work in groups. With ``grp`` = 0 the window is
+one group. With ``grp`` = g > 0 a group is 2^g consecutive offsets, starting
+at every multiple of 2^g, and the last group ends with the window. ``clr``
+restarts the accumulator at the first term of every group, which is
+``off`` = 0 for ``grp`` = 0 and otherwise ``off`` a multiple of 2^g. The
+destination is written only in the last slot of each group, with
+d = ``sat16(rsh(acc, osh))`` of the accumulator after that slot's term, and
+the destination index step uses that slot's offset. One context can so
+produce up to eight sums, each into its own register or lane. Other
+operations write in every slot of the window.
 
 Pipeline timing
 ~~~~~~~~~~~~~~~
@@ -318,7 +318,7 @@ tile. An operation issued in slot *s* reads its sources during slot *s*:
 - the feed register, the link input registers and the SFU result register
   as they stand during slot *s*.
 
-``ACC`` and the write-out of ``MAC``, ``MSU`` and ``ACA`` see every
+``ACC`` and the write-out of an accumulating operation see every
 accumulator term of operations issued up to and including slot *s*, and no
 later one. When the accumulator register itself is updated is left to the
 implementation, because nothing else reads it. Its
@@ -332,8 +332,9 @@ result is written at the end of slot *s* + 5:
 - an SFU operand register holds the value from slot *s* + 6;
 - a result staging lane holds the value from slot *s* + 6.
 
-A ``MAC``, ``MSU`` or ``ACA`` window that is cut at P - 1 never reaches
-its last slot and never writes out. After reset every register file entry
+In a window of an accumulating operation that is cut at P - 1, the
+complete groups write as usual, and a group whose last slot would lie past
+P - 1 is never written. After reset every register file entry
 and the accumulator are 0.
 
 There is no interlock and no bypass. Where several PEs write one register
