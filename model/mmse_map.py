@@ -1,150 +1,464 @@
 """Hand-written modulo schedule of the MMSE kernel and its configuration image.
 
     build_image(alu_pes=3) -> Image
-        Image.words       configuration words (PERIOD, contexts, TAGCFG), in order
+        Image.words       configuration words (PERIOD, contexts, constants, TAGCFG)
         Image.start_word  the broadcast START word
         Image.feed_table  64 entries, the H row fed in each slot
-        Image.period      P (32 for three ALU PEs, 48 for two)
+        Image.period      P
         Image.latency     cycles from tile 0's slot 0 of a subcarrier to its word 0
                           on tile 7's res_out (word 1 follows 4 cycles later)
         Image.reference   the mmse_ref function the results match bit for bit
+    builder(alu_pes=3) -> the map_builder.Builder with every value read and written
     stimulus(image, subcarriers) -> (config_words, feed_words, cycles)
-        subcarriers: list of (H, y, sigma2, tag), fed back to back; None is a bubble
     run(image, subcarriers) -> list of (tag, lanes) from the array model, lanes a
-        (4, 2) int array built from result words 0 and 1
+        (4, 2) int array: x0 to x3, I then Q
     resources(image) -> per tile: ALU slots and contexts, SFU contexts and busy
         slots, register file entries and link lanes written, and the clashes
         found without running the array
 
-The image holds the front end of the kernel: the Gram entries of column 0, the
-first pivot, its square root and reciprocal, and the scaled first column
-[L10, L20, L30, conj(w0)] on the result bus. The later pivots are not mapped
-(see the kernel document, Resource budget of the full kernel).
+Times below are subcarrier times tau (see map_builder). The kernel document
+gives the tile roles, the stream timing and the reasons for each placement.
 """
 
 from collections import namedtuple
-from dataclasses import replace
 
 import numpy as np
 
 from . import phasmid_array
 from . import phasmid_ops as ops
-from .phasmid_ops import AluContext as Alu, SfuContext as Sfu
+from .map_builder import Builder
+from .mmse_ref import STREAM_ROWS, COLUMN_ROWS, window_rows
 
 Image = namedtuple("Image", "alu_pes period words start_word feed_table latency reference")
 
-PSH = 2
-OSH = 15
+PERIOD = 64
+HELPER, C0, C1, C2, C3A, C3, CZ, W = range(8)
+
+# Pivot chain of step k: square root issue, heads and rows of its stream
+SQRT = [14, 58, 102, 152]
+HEADS = [51, 95, 143, 192]
+ROWS = [64, 105, 156, 204]
+PIVOT_TILE = [C0, C1, C2, C3]
+
+GRAM_PSH = 2
+GRAM_OSH = 15
+
+E, W_ = ops.DST_EAST, ops.DST_WEST
 
 
-def feed_re(start, a_lane, b_lane, dest, **kw):
-    """Eight-term real part: rows 0..3 of the I lanes, then of the Q lanes."""
-    return [Alu(start=start, len_m1=7, op=ops.MAC, clr=1, psh=PSH, osh=OSH,
-                a_kind=ops.SRC_FEED, a_idx=a_lane, a_step=3,
-                b_kind=ops.SRC_FEED, b_idx=b_lane, b_step=3, **dest, **kw)]
+def rf(tile, pe, index):
+    return ("rf", tile, pe, index & 7)
 
 
-def feed_im(start, plus, minus, dest):
-    """a.I b.Q - a.Q b.I over rows 0..3: a MAC window then an MSU window."""
-    return [Alu(start=start, len_m1=3, op=ops.MAC, clr=1, psh=PSH,
-                a_kind=ops.SRC_FEED, a_idx=plus[0], b_kind=ops.SRC_FEED, b_idx=plus[1]),
-            Alu(start=start + 4, len_m1=3, op=ops.MSU, psh=PSH, osh=OSH,
-                a_kind=ops.SRC_FEED, a_idx=minus[0], b_kind=ops.SRC_FEED, b_idx=minus[1], **dest)]
+def held(tile, lane):
+    return ("held", tile, lane)
 
 
-def rf(pe, index):
-    return {"d_kind": ops.DST_RF, "d_pe": pe, "d_idx": index}
+def sfu(tile, reg):
+    return ("sfu", tile, reg)
 
 
-def pivot_chain():
-    """G00 + sigma2 into SFU operand A: eight squares of column 0, then sigma2."""
-    return [Alu(start=0, len_m1=7, op=ops.MAC, clr=1, psh=PSH,
-                a_kind=ops.SRC_FEED, a_idx=0, a_step=3, b_kind=ops.SRC_FEED, b_idx=0, b_step=3),
-            Alu(start=8, op=ops.ACA, psh=PSH, osh=OSH, a_kind=ops.SRC_FEED, a_idx=10,
-                d_kind=ops.DST_SFU, d_idx=0)]
+def part(name, q):
+    return name + (".Q" if q else ".I")
 
 
-def sfu_feed(load_one, move_root):
-    return [Alu(start=load_one, op=ops.MOV, a_kind=ops.SRC_IMM, imm=1, d_kind=ops.DST_SFU, d_idx=0),
-            Alu(start=move_root, op=ops.MOV, a_kind=ops.SRC_SFU, d_kind=ops.DST_SFU, d_idx=1)]
+class Kernel:
+    """The schedule, tile by tile."""
 
+    def __init__(self):
+        self.b = Builder(PERIOD)
 
-def scale_to_result(start, pe):
-    """inv0 times RF entries 0..7 into result lanes 0..3 of words 0 and 1."""
-    return [Alu(start=start, len_m1=7, op=ops.MUL, osh=8, a_kind=ops.SRC_RF, a_idx=0, a_step=1,
-                b_kind=ops.SRC_SFU, d_kind=ops.DST_RES, d_idx=0, d_step=1)]
+    # building blocks
 
+    def gram(self, tile, pe, tau, entry, dest):
+        """One Gram or matched-filter value from the feed, 8 slots from a
+        multiple of 4 (9 with the noise variance). entry is (kind, i, j):
+        'diag' G_jj + sigma^2, 're'/'im' of G_ij, 'zre'/'zim' of -conj(z_j).
+        dest is ('rf', pe, index) or ('lane', lane)."""
+        kind, i, j = entry
+        b = self.b
+        label = f"gram {kind}{i}{j}"
+        if kind == "diag":
+            b.alu(tile, pe, tau, 8, label, op=ops.MAC, clr=1, psh=GRAM_PSH,
+                  a_kind=ops.SRC_FEED, a_idx=2 * j, a_step=3, b_kind=ops.SRC_FEED, b_idx=2 * j, b_step=3)
+            last, fields = tau + 8, dict(op=ops.ACA, psh=GRAM_PSH, osh=GRAM_OSH,
+                                         a_kind=ops.SRC_FEED, a_idx=10)
+            b.alu(tile, pe, last, 1, label + " sigma", **fields, **self.dest(dest))
+            name = f"G{j}{j}.I"
+        elif kind in ("re", "zre"):
+            al, bl = (2 * i, 2 * j) if kind == "re" else (2 * j, 8)
+            op = ops.MAC if kind == "re" else ops.MSU
+            last = tau + 7
+            b.alu(tile, pe, tau, 8, label, op=op, clr=1, psh=GRAM_PSH, osh=GRAM_OSH,
+                  a_kind=ops.SRC_FEED, a_idx=al, a_step=3, b_kind=ops.SRC_FEED, b_idx=bl, b_step=3,
+                  **self.dest(dest))
+            name = f"G{i}{j}.I" if kind == "re" else f"Gz{j}.I"
+        else:
+            plus = (2 * i, 2 * j + 1) if kind == "im" else (2 * j, 9)
+            minus = (2 * i + 1, 2 * j) if kind == "im" else (2 * j + 1, 8)
+            b.alu(tile, pe, tau, 4, label + " plus", op=ops.MAC, clr=1, psh=GRAM_PSH,
+                  a_kind=ops.SRC_FEED, a_idx=plus[0], b_kind=ops.SRC_FEED, b_idx=plus[1])
+            last = tau + 7
+            b.alu(tile, pe, tau + 4, 4, label + " minus", op=ops.MSU, psh=GRAM_PSH, osh=GRAM_OSH,
+                  a_kind=ops.SRC_FEED, a_idx=minus[0], b_kind=ops.SRC_FEED, b_idx=minus[1],
+                  **self.dest(dest))
+            name = f"G{i}{j}.Q" if kind == "im" else f"Gz{j}.Q"
+        self.wrote_dest(tile, dest, last, name)
+        return name
 
-def schedule(alu_pes):
-    """Contexts per (tile, pe), SFU contexts and tag settings, placed by hand.
+    @staticmethod
+    def dest(dest, step=0):
+        if dest[0] == "rf":
+            return dict(d_kind=ops.DST_RF, d_pe=dest[1], d_idx=dest[2] & 7, d_step=step)
+        if dest[0] == "lane":
+            return dict(d_kind=ops.DST_EAST, d_idx=dest[1])
+        if dest[0] == "west":
+            return dict(d_kind=ops.DST_WEST, d_idx=dest[1], d_step=step)
+        if dest[0] == "res":
+            return dict(d_kind=ops.DST_RES, d_idx=dest[1], d_step=step)
+        if dest[0] == "sfu":
+            return dict(d_kind=ops.DST_SFU, d_idx=dest[1])
+        raise ValueError(dest)
 
-    Tile 1 owns the pivot. The K entries it scales land in the RF of its
-    scaling PE (entries 0..7: G10, G20, G30, conj(z0), real then imaginary).
-    Tile 0 sends Re conj(z0) east and tile 2 sends Im conj(z0) west.
-    """
-    re_z = feed_re(16, 0, 8, {"d_kind": ops.DST_EAST, "d_idx": 0})
-    im_z = feed_im(16, (1, 8), (0, 9), {"d_kind": ops.DST_WEST, "d_idx": 1})
-    west_z = Alu(op=ops.MOV, a_kind=ops.SRC_WEST, a_idx=0)
-    east_z = Alu(op=ops.MOV, a_kind=ops.SRC_EAST, a_idx=1)
+    def wrote_dest(self, tile, dest, tau, name):
+        """Record a write issued at tau."""
+        if dest[0] == "rf":
+            self.b.wrote(rf(tile, dest[1], dest[2]), tau + 6, name)
+        elif dest[0] == "lane":
+            self.b.lane_wrote(tile, dest[1], tau + 6, name)
+        elif dest[0] == "west":
+            self.b.wrote(held(tile - 1, dest[1]), tau + 8, name)
+        elif dest[0] == "sfu":
+            self.b.wrote(sfu(tile, "AB"[dest[1]]), tau + 6, name)
 
-    if alu_pes == 3:
-        period = 32
-        scaler = 2
-        pe0 = (pivot_chain() + sfu_feed(20, 26)
-               + feed_im(12, (6, 1), (7, 0), rf(scaler, 5)))
-        pe1 = ([replace(west_z, start=2, **rf(scaler, 6)),
-                replace(east_z, start=3, **rf(scaler, 7))]
-               + feed_re(8, 2, 0, rf(scaler, 0))
-               + feed_re(16, 4, 0, rf(scaler, 2))
-               + feed_im(24, (4, 1), (5, 0), rf(scaler, 3)))
-        pe2 = (feed_im(4, (2, 1), (3, 0), rf(scaler, 1))
-               + scale_to_result(12, scaler)
-               + feed_re(20, 6, 0, rf(scaler, 4)))
-        tile1 = [pe0, pe1, pe2]
-        sfu = [Sfu(start=14, op=ops.SFU_SQRT), Sfu(start=0, op=ops.SFU_DIV, ds=23)]
-        tags = {0: (28, 0), 1: (8, 1)}
-    elif alu_pes == 2:
-        period = 48
-        scaler = 1
-        pe0 = (pivot_chain() + sfu_feed(20, 26)
-               + feed_im(28, (6, 1), (7, 0), rf(scaler, 5))
-               + feed_re(36, 6, 0, rf(scaler, 4))
-               + [replace(west_z, start=44, **rf(scaler, 6))])
-        pe1 = (scale_to_result(0, scaler)
-               + feed_re(8, 2, 0, rf(scaler, 0))
-               + feed_im(16, (2, 1), (3, 0), rf(scaler, 1))
-               + feed_re(24, 4, 0, rf(scaler, 2))
-               + feed_im(32, (4, 1), (5, 0), rf(scaler, 3))
-               + [replace(east_z, start=45, **rf(scaler, 7))])
-        tile1 = [pe0, pe1]
-        sfu = [Sfu(start=14, op=ops.SFU_SQRT), Sfu(start=32, op=ops.SFU_DIV, ds=23)]
-        tags = {0: (44, 0), 1: (2, 1)}
-    else:
-        raise ValueError("ALU_PES must be 2 or 3")
+    def window(self, tile, pe, k, col, rows, dest, step):
+        """Update deltas of column col for rows (consecutive in stream k):
+        MSU for the real parts, MACN for the imaginary parts. dest is
+        ('rf', pe, first) written with d_step 2, or ('lane', lane)."""
+        b = self.b
+        imag = dest[2] if dest[0] == "lane" else dest[3]
+        stream = STREAM_ROWS[k]
+        first = stream.index(rows[0])
+        tau = ROWS[k] + 2 * first
+        osh = 10 if col == "z" else 15
+        op = ops.MACN if imag else ops.MSU
+        where = dest[:3] if dest[0] == "rf" else dest[:2]
+        b.alu(tile, pe, tau, 2 * len(rows), f"w{k} {col} {'im' if imag else 're'}",
+              op=op, grp=1, clr=1, osh=osh, a_kind=ops.SRC_WEST, a_idx=0,
+              b_kind=ops.SRC_EAST, b_idx=int(imag), b_step=1, **self.dest(where, step))
+        for j, row in enumerate(rows):
+            t = tau + 2 * j
+            b.lane_read(tile, 0, t, f"l{k}:{row}.I")
+            b.lane_read(tile, 0, t + 1, f"l{k}:{row}.Q")
+            b.read(held(tile, int(imag)), t, f"l{k}:{col}" + (".Q" if imag else ".I"))
+            b.read(held(tile, 1 - int(imag)), t + 1, f"l{k}:{col}" + (".I" if imag else ".Q"))
+            name = part(f"D{k}:{row}{col}", imag)
+            if dest[0] == "rf":
+                self.wrote_dest(tile, ("rf", dest[1], dest[2] + j), t + 1, name)
+            else:
+                self.wrote_dest(tile, dest, t + 1, name)
+        return tau
 
-    alu = {(0, 0): re_z, (2, 0): im_z}
-    for pe, contexts in enumerate(tile1):
-        alu[1, pe] = contexts
-    return period, alu, {1: sfu}, tags
+    def fold(self, tile, pe, tau, names, a, bsrc, dest, label):
+        """ADD over consecutive values: a is ('lane', lane) or ('rf', first),
+        bsrc ('rf', first) of this PE; dest ('rf', pe, first) or ('lane', lane).
+        names: list of (a name, b name, result name)."""
+        b = self.b
+        fields = dict(op=ops.ADD)
+        if a[0] == "lane":
+            fields.update(a_kind=ops.SRC_WEST, a_idx=a[1])
+        else:
+            fields.update(a_kind=ops.SRC_RF, a_idx=a[1], a_step=1)
+        fields.update(b_kind=ops.SRC_RF, b_idx=bsrc[1], b_step=1)
+        step = 1 if dest[0] in ("rf", "res") else 0
+        b.alu(tile, pe, tau, len(names), label, **fields, **self.dest(dest, step))
+        for j, (na, nb, nd) in enumerate(names):
+            t = tau + j
+            if a[0] == "lane":
+                b.lane_read(tile, a[1], t, na)
+            else:
+                b.read(rf(tile, pe, a[1] + j), t, na)
+            b.read(rf(tile, pe, bsrc[1] + j), t, nb)
+            if dest[0] == "rf":
+                self.wrote_dest(tile, ("rf", dest[1], dest[2] + j), t, nd)
+            else:
+                self.wrote_dest(tile, dest, t, nd)
 
+    def move(self, tile, pe, tau, names, src, dest, label):
+        """MOV of consecutive register file entries of this PE to a lane."""
+        b = self.b
+        b.alu(tile, pe, tau, len(names), label, op=ops.MOV, a_kind=ops.SRC_RF, a_idx=src, a_step=1,
+              **self.dest(dest))
+        for j, name in enumerate(names):
+            b.read(rf(tile, pe, src + j), tau + j, name)
+            self.wrote_dest(tile, dest, tau + j, name)
 
-def build_image(alu_pes=3):
-    period, alu, sfu, tags = schedule(alu_pes)
-    words = [ops.cfg_period(period)]
-    for (tile, pe), contexts in sorted(alu.items()):
-        if len(contexts) > 8:
-            raise ValueError(f"tile {tile} PE {pe} needs {len(contexts)} contexts")
-        for index, ctx in enumerate(contexts):
-            words += ops.cfg_alu_ctx(tile, pe, index, ctx)
-    for tile, contexts in sorted(sfu.items()):
-        for index, ctx in enumerate(contexts):
-            words.append(ops.cfg_sfu_ctx(tile, index, ctx))
-    for tile, (slot, src) in sorted(tags.items()):
-        words.append(ops.cfg_tagcfg(tile, slot, src))
-    feed_table = [s % 4 for s in range(64)]
-    latency = 61 if alu_pes == 3 else 65
-    return Image(alu_pes, period, words, ops.cfg_command(ops.CFG_START), feed_table,
-                 latency, "first_column")
+    def capture(self, tile, pe, k, col):
+        """Copy the head of column col in stream k onto the westbound pair."""
+        heads = COLUMN_ROWS[k][: 4 - k]
+        tau = HEADS[k] + 2 * heads.index(col)
+        self.b.alu(tile, pe, tau, 2, f"capture {k} {col}", op=ops.MOV, a_kind=ops.SRC_WEST, a_idx=1,
+                   d_kind=ops.DST_WEST, d_idx=0, d_step=1)
+        for lane in range(2):
+            name = part(f"l{k}:{col}", lane)
+            self.b.lane_read(tile, 1, tau + lane, name)
+            self.b.wrote(held(tile - 1, lane), tau + lane + 8, name)
+
+    def critical(self, tile, pe, k, source, name):
+        """Next pivot: ACA of the diagonal entry, then the head squared."""
+        b = self.b
+        col = str(k + 1)
+        tau = HEADS[k] - 1
+        fields = dict(op=ops.ACA, clr=1)
+        if source[0] == "lane":
+            fields.update(a_kind=ops.SRC_WEST, a_idx=source[1])
+            b.lane_read(tile, source[1], tau, name)
+        else:
+            fields.update(a_kind=ops.SRC_RF, a_idx=source[1])
+            b.read(rf(tile, pe, source[1]), tau, name)
+        b.alu(tile, pe, tau, 1, f"pivot {k + 1} diagonal", **fields)
+        b.alu(tile, pe, tau + 1, 2, f"pivot {k + 1} head", op=ops.MSU, osh=15,
+              a_kind=ops.SRC_WEST, a_idx=1, b_kind=ops.SRC_WEST, b_idx=1, d_kind=ops.DST_SFU, d_idx=0)
+        for lane in range(2):
+            b.lane_read(tile, 1, tau + 1 + lane, part(f"l{k}:{col}", lane))
+        b.wrote(sfu(tile, "A"), tau + 8, f"d{k + 1}")
+
+    def pivot(self, tile, pe, k, one_at):
+        """Square root, 1 into A, the root into B, reciprocal."""
+        b = self.b
+        t = SQRT[k]
+        b.sfu(tile, t, f"sqrt {k}", op=ops.SFU_SQRT)
+        b.read(sfu(tile, "A"), t, "G00.I" if k == 0 else f"d{k}")
+        b.alu(tile, pe, one_at, 1, f"one {k}", op=ops.MOV, a_kind=ops.SRC_IMM, imm=1,
+              d_kind=ops.DST_SFU, d_idx=0)
+        b.wrote(sfu(tile, "A"), one_at + 6, f"one{k}")
+        b.alu(tile, pe, t + 12, 1, f"root {k}", op=ops.MOV, a_kind=ops.SRC_SFU,
+              d_kind=ops.DST_SFU, d_idx=1)
+        b.wrote(sfu(tile, "B"), t + 18, f"L{k}")
+        b.sfu(tile, t + 18, f"div {k}", op=ops.SFU_DIV, ds=23)
+        b.read(sfu(tile, "A"), t + 18, f"one{k}")
+        b.read(sfu(tile, "B"), t + 18, f"L{k}")
+
+    def producer(self, tile, k, pe_i, pe_q, pe_e, first):
+        """Stream k: heads on lane 1 and rows on lane 0, each value the
+        scaled entry taken twice (osh 9), I from pe_i and Q from pe_q whose
+        entries first.. hold the column's values in COLUMN_ROWS order; the
+        new row e_k from pe_e."""
+        b = self.b
+        rows = COLUMN_ROWS[k]
+        heads = rows[: 4 - k]
+        for q, pe in ((0, pe_i), (1, pe_q)):
+            for lane, sub, start in ((1, heads, HEADS[k] - 7 + q), (0, rows[1:], ROWS[k] - 7 + q)):
+                offset = rows.index(sub[0])
+                b.alu(tile, pe, start, 2 * len(sub), f"stream {k} {'heads' if lane else 'rows'} {'IQ'[q]}",
+                      op=ops.MAC, grp=1, clr=1, osh=9, a_kind=ops.SRC_RF, a_idx=first + offset, a_step=2,
+                      b_kind=ops.SRC_SFU, d_kind=ops.DST_EAST, d_idx=lane)
+                for j, row in enumerate(sub):
+                    t = start + 2 * j
+                    if k == 0:
+                        value = part("Gz0" if row == "z" else f"G{row}0", q)
+                    elif row == f"e{k - 1}":
+                        value = part(f"D{k - 1}:{row}{k}", q)
+                    else:
+                        value = part(f"K{k - 1}:{row}{k}", q)
+                    b.read(rf(tile, pe, first + offset + j), t, value)
+                    b.read(rf(tile, pe, first + offset + j), t + 1, value)
+                    b.read(sfu(tile, "R"), t, f"r{k}")
+                    b.read(sfu(tile, "R"), t + 1, f"r{k}")
+                    b.lane_wrote(tile, lane, t + 7, part(f"l{k}:{row}", q))
+        t = ROWS[k]
+        b.alu(tile, pe_e, t, 1, f"stream {k} e{k}", op=ops.MUL, osh=8, a_kind=ops.SRC_IMM, imm=256,
+              b_kind=ops.SRC_SFU, d_kind=ops.DST_EAST, d_idx=0)
+        b.read(sfu(tile, "R"), t, f"r{k}")
+        b.lane_wrote(tile, 0, t + 6, f"l{k}:e{k}.I")
+        b.alu(tile, pe_e, t + 1, 1, f"stream {k} e{k} zero", op=ops.MOV, a_kind=ops.SRC_ZERO,
+              d_kind=ops.DST_EAST, d_idx=0)
+        b.lane_wrote(tile, 0, t + 7, f"l{k}:e{k}.Q")
+        b.wrote(sfu(tile, "R"), SQRT[k] + 30, f"r{k}")
+        b.wrote(sfu(tile, "R"), SQRT[k] + 12, f"L{k}")
+        b.read(sfu(tile, "R"), SQRT[k] + 12, f"L{k}")
+
+    # tiles
+
+    def helper(self):
+        """Gram values that tiles 2 to 4 fold in, sent on the lanes when the
+        folds run: lane 0 from PE 2's entries, lane 1 from PE 1's."""
+        lane0 = [("im", 2, 1), ("im", 3, 1), ("zim", 0, 1), ("im", 3, 2), ("zim", 0, 2),
+                 ("diag", 0, 3), ("zre", 0, 3), ("zim", 0, 3)]
+        lane1 = [("diag", 0, 2), ("re", 3, 2), ("zre", 0, 2)]
+        plan = {0: [(16, ("im", 2, 1)), (24, ("im", 3, 1)), (32, ("zim", 0, 1)), (40, ("im", 3, 2))],
+                1: [(12, ("diag", 0, 2)), (24, ("re", 3, 2)), (32, ("zre", 0, 2)), (44, ("zim", 0, 2))],
+                2: [(16, ("diag", 0, 3)), (28, ("zre", 0, 3)), (36, ("zim", 0, 3))]}
+        names = {}
+        for pe, items in plan.items():
+            for tau, entry in items:
+                if entry in lane0:
+                    dest = ("rf", 2, lane0.index(entry))
+                else:
+                    dest = ("rf", 1, lane1.index(entry))
+                names[entry] = self.gram(HELPER, pe, tau, entry, dest)
+        self.move(HELPER, 2, 70, [names[e] for e in lane0], 0, ("lane", 0), "send lane 0")
+        self.move(HELPER, 1, 70, [names[e] for e in lane1], 0, ("lane", 1), "send lane 1")
+
+    def column0(self):
+        t = C0
+        x, y, z = 0, 1, 2
+        for index, (tau, i) in enumerate(((4, 1), (12, 2), (20, 3))):
+            self.gram(t, x, tau, ("re", i, 0), ("rf", x, index))
+            self.gram(t, y, tau, ("im", i, 0), ("rf", y, index))
+        self.gram(t, x, 28, ("zre", 0, 0), ("rf", x, 3))
+        self.gram(t, z, 28, ("zim", 0, 0), ("rf", y, 3))
+        self.gram(t, z, 0, ("diag", 0, 0), ("sfu", 0))
+        self.pivot(t, z, 0, one_at=20)
+        self.producer(t, 0, x, y, x, 0)
+
+    def column1(self):
+        t = C1
+        x, y, z = 0, 1, 2
+        rows = window_rows("1", 0)
+        self.window(t, x, 0, "1", rows, ("rf", x, 0, 0), 2)
+        self.window(t, y, 0, "1", rows, ("rf", y, 0, 1), 2)
+        for index, (tau, entry) in enumerate(((40, ("re", 2, 1)), (48, ("re", 3, 1)), (56, ("zre", 0, 1)))):
+            self.gram(t, x, tau, entry, ("rf", x, 4 + index))
+        self.gram(t, z, 32, ("diag", 0, 1), ("rf", z, 0))
+        folded = ["2", "3", "z"]
+        self.fold(t, x, 73, [(f"G{r}1.I" if r != "z" else "Gz1.I", f"D0:{r}1.I", f"K0:{r}1.I")
+                             for r in folded], ("rf", 4), ("rf", 0), ("rf", x, 0), "fold 0 re")
+        self.fold(t, y, 76, [(f"G{r}1.Q" if r != "z" else "Gz1.Q", f"D0:{r}1.Q", f"K0:{r}1.Q")
+                             for r in folded], ("lane", 0), ("rf", 0), ("rf", y, 0), "fold 0 im")
+        self.critical(t, z, 0, ("rf", 0), "G11.I")
+        self.pivot(t, z, 1, one_at=64)
+        self.producer(t, 1, x, y, z, 0)
+
+    def column2(self):
+        t = C2
+        x, y, z = 0, 1, 2
+        self.window(t, x, 0, "2", window_rows("2", 0), ("rf", x, 0, 0), 2)
+        self.window(t, y, 0, "2", window_rows("2", 0)[1:], ("rf", y, 0, 1), 2)
+        self.fold(t, x, 76, [("G22.I", "D0:22.I", "K0:22.I"), ("G32.I", "D0:32.I", "K0:32.I"),
+                             ("Gz2.I", "D0:z2.I", "K0:z2.I")], ("lane", 1), ("rf", 0), ("rf", x, 0), "fold 0 re")
+        self.fold(t, y, 79, [("G32.Q", "D0:32.Q", "K0:32.Q"), ("Gz2.Q", "D0:z2.Q", "K0:z2.Q")],
+                  ("lane", 0), ("rf", 0), ("rf", y, 0), "fold 0 im")
+        self.critical(t, x, 1, ("rf", 0), "K0:22.I")
+        rows = window_rows("2", 1)
+        self.window(t, z, 1, "2", rows, ("rf", x, 4, 0), 2)
+        self.window(t, y, 1, "2", rows, ("rf", y, 4, 1), 2)
+        prev = {"3": ("K0:32", 1), "z": ("K0:z2", 2), "e0": ("D0:e02", 3)}
+        for pe, q in ((x, 0), (y, 1)):
+            names = []
+            for r in ("3", "z", "e0"):
+                name, index = prev[r]
+                names.append((part(f"D1:{r}2", q), part(name, q), part(f"K1:{r}2", q)))
+            base = 1 if q == 0 else 0
+            self.fold(t, pe, 114, names, ("rf", 4), ("rf", base), ("rf", pe, 4), f"fold 1 {'im' if q else 're'}")
+        self.pivot(t, z, 2, one_at=97)
+        self.producer(t, 2, x, y, z, 4)
+        self.capture(t, z, 0, "1")
+
+    def column3_early(self):
+        t = C3A
+        x, y, z = 0, 1, 2
+        self.window(t, x, 0, "3", window_rows("3", 0), ("rf", x, 0, 0), 2)
+        self.window(t, y, 0, "3", window_rows("3", 0)[1:], ("rf", y, 0, 1), 2)
+        self.fold(t, x, 81, [("G33.I", "D0:33.I", "K0:33.I"), ("Gz3.I", "D0:z3.I", "K0:z3.I")],
+                  ("lane", 0), ("rf", 0), ("rf", x, 0), "fold 0 re")
+        self.fold(t, y, 83, [("Gz3.Q", "D0:z3.Q", "K0:z3.Q")], ("lane", 0), ("rf", 0), ("rf", y, 0), "fold 0 im")
+        rows = window_rows("3", 1)
+        self.window(t, z, 1, "3", rows, ("rf", x, 4, 0), 2)
+        self.window(t, y, 1, "3", rows[1:], ("rf", y, 4, 1), 2)
+        self.fold(t, x, 120, [("D1:33.I", "K0:33.I", "K1:33.I"), ("D1:z3.I", "K0:z3.I", "K1:z3.I"),
+                              ("D1:e03.I", "D0:e03.I", "K1:e03.I")], ("rf", 4), ("rf", 0), ("rf", x, 4),
+                  "fold 1 re")
+        self.fold(t, y, 120, [("D1:z3.Q", "K0:z3.Q", "K1:z3.Q"), ("D1:e03.Q", "D0:e03.Q", "K1:e03.Q")],
+                  ("rf", 4), ("rf", 0), ("rf", y, 4), "fold 1 im")
+        self.move(t, x, 136, ["K1:33.I"], 4, ("lane", 0), "send pivot 3")
+        self.move(t, x, 159, ["K1:z3.I", "K1:e03.I", "D1:e13.I"], 5, ("lane", 0), "send column 3 re")
+        self.move(t, y, 159, ["K1:z3.Q", "K1:e03.Q", "D1:e13.Q"], 4, ("lane", 1), "send column 3 im")
+        self.capture(t, z, 0, "2")
+        self.capture(t, z, 1, "2")
+
+    def column3(self):
+        t = C3
+        x, y, z = 0, 1, 2
+        self.critical(t, z, 2, ("lane", 0), "K1:33.I")
+        rows = window_rows("3", 2)
+        self.window(t, x, 2, "3", rows, ("rf", x, 0, 0), 2)
+        self.window(t, y, 2, "3", rows, ("rf", y, 0, 1), 2)
+        for pe, q, lane in ((x, 0, 0), (y, 1, 1)):
+            names = [(part(f"K1:{r}3" if r != "e1" else "D1:e13", q), part(f"D2:{r}3", q), part(f"K2:{r}3", q))
+                     for r in ("z", "e0", "e1")]
+            self.fold(t, pe, 165, names, ("lane", lane), ("rf", 0), ("rf", pe, 0), f"fold 2 {'im' if q else 're'}")
+        self.pivot(t, z, 3, one_at=156)
+        self.producer(t, 3, x, y, z, 0)
+        self.capture(t, z, 0, "3")
+        self.capture(t, z, 1, "3")
+
+    def column_z(self):
+        t = CZ
+        x, y, z = 0, 1, 2
+        for k in range(4):
+            rows = window_rows("z", k)
+            self.window(t, x, k, "z", rows, ("lane", 0, 0), 0)
+            self.window(t, y, k, "z", rows, ("lane", 1, 1), 0)
+        self.capture(t, z, 2, "3")
+
+    def results(self):
+        """Column z's deltas arrive on the lanes every other slot. A fold window
+        reads each entry twice: the even slot writes a sum with whatever the
+        lane holds, the odd slot overwrites it with the delta's sum a cycle
+        later, and nothing reads the entry between. Step 0 keeps e0 in entry
+        7, step 1 keeps e0 and e1 in entries 5 and 6, and steps 2 and 3 use
+        entries 0 to 3, step 3 in place."""
+        t = W
+        b = self.b
+        blocks = {0: 7, 1: 5, 2: 0, 3: 0}
+        ends = {k: [ROWS[k] + 2 * STREAM_ROWS[k].index(r) + 1 for r in window_rows("z", k)] for k in range(4)}
+        for pe, q in ((0, 0), (1, 1)):
+            tau0 = ends[0][0] + 6
+            b.alu(t, pe, tau0, 1, f"x e0 {'IQ'[q]}", op=ops.MOV, a_kind=ops.SRC_WEST, a_idx=q,
+                  d_kind=ops.DST_RF, d_pe=pe, d_idx=blocks[0])
+            b.lane_read(t, q, tau0, part("D0:e0z", q))
+            b.wrote(rf(t, pe, blocks[0]), tau0 + 6, part("K0:e0z", q))
+            for k in (1, 2, 3):
+                old = [r for r in window_rows("z", k) if r != f"e{k}"]
+                start = ends[k][0] + 6 - 1
+                src, dst = blocks[k - 1], blocks[k]
+                b.alu(t, pe, start, 2 * len(old), f"x fold {k} {'IQ'[q]}", op=ops.ADD,
+                      a_kind=ops.SRC_WEST, a_idx=q, b_kind=ops.SRC_RF, b_idx=src, b_step=2,
+                      d_kind=ops.DST_RF, d_pe=pe, d_idx=dst, d_step=2)
+                for j, r in enumerate(old):
+                    prev = part(f"K{k - 1}:{r}z", q)
+                    b.lane_read(t, q, start + 2 * j + 1, part(f"D{k}:{r}z", q))
+                    b.read(rf(t, pe, src + j), start + 2 * j + 1, prev)
+                    b.wrote(rf(t, pe, dst + j), start + 2 * j + 1 + 6, part(f"K{k}:{r}z", q))
+                new = ends[k][-1] + 6
+                b.alu(t, pe, new, 1, f"x e{k} {'IQ'[q]}", op=ops.MOV, a_kind=ops.SRC_WEST, a_idx=q,
+                      d_kind=ops.DST_RF, d_pe=pe, d_idx=dst + k)
+                b.lane_read(t, q, new, part(f"D{k}:e{k}z", q))
+                b.wrote(rf(t, pe, dst + k), new + 6, part(f"K{k}:e{k}z", q))
+            out = ends[3][-1] + 6 + 3 + 4 * q
+            b.alu(t, pe, out, 4, f"x out {'IQ'[q]}", op=ops.MOV, a_kind=ops.SRC_RF, a_idx=0, a_step=1,
+                  d_kind=ops.DST_RES, d_idx=4 * q, d_step=1)
+            for j in range(4):
+                b.read(rf(t, pe, j), out + j, part(f"K3:e{j}z", q))
+        for k in range(4):
+            self.capture(t, 2, k, "z")
+        self.out = ends[3][-1] + 6 + 3
+
+    def build(self):
+        self.helper()
+        self.column0()
+        self.column1()
+        self.column2()
+        self.column3_early()
+        self.column3()
+        self.column_z()
+        self.results()
+        b = self.b
+        for tile in range(8):
+            b.passes[tile] = 3
+            b.tags[tile] = ((4 + 30 * tile) % PERIOD, 1 if tile else 0)
+        return b
 
 
 def feed_lanes(H, y, sigma2, row):
@@ -179,8 +493,9 @@ def run(image, subcarriers):
         words.setdefault(word.tag, {})[word.word] = word.lanes
     out = []
     for tag, parts in words.items():
-        lanes = parts.get(0, (0,) * 4) + parts.get(1, (0,) * 4)
-        out.append((tag, np.array(lanes).reshape(4, 2)))
+        re = parts.get(0, (0,) * 4)
+        im = parts.get(1, (0,) * 4)
+        out.append((tag, np.array([re, im]).T))
     return out, result
 
 
@@ -264,3 +579,16 @@ def resources(image):
                             len({k for k in keys if k[0] == "east"}),
                             len({k for k in keys if k[0] == "west"}), clashes)
     return usage
+
+
+def builder(alu_pes=3):
+    if alu_pes != 3:
+        raise ValueError("the kernel is mapped for three ALU PEs only")
+    return Kernel().build()
+
+
+def build_image(alu_pes=3):
+    b = builder(alu_pes)
+    feed_table = [s % 4 for s in range(64)]
+    latency = 237
+    return Image(alu_pes, PERIOD, b.words(), ops.cfg_command(ops.CFG_START), feed_table, latency, "equalize")

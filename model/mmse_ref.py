@@ -62,15 +62,15 @@ def gram_im(H, i, j):
     return feed_chain(pairs, GRAM_PSH)
 
 
-def conj_z_re(H, y, j):
-    pairs = [(1, H[r][j][0], y[r][0]) for r in range(4)]
-    pairs += [(1, H[r][j][1], y[r][1]) for r in range(4)]
+def neg_conj_z_re(H, y, j):
+    pairs = [(-1, H[r][j][0], y[r][0]) for r in range(4)]
+    pairs += [(-1, H[r][j][1], y[r][1]) for r in range(4)]
     return feed_chain(pairs, GRAM_PSH)
 
 
-def conj_z_im(H, y, j):
-    pairs = [(1, H[r][j][1], y[r][0]) for r in range(4)]
-    pairs += [(-1, H[r][j][0], y[r][1]) for r in range(4)]
+def neg_conj_z_im(H, y, j):
+    pairs = [(1, H[r][j][0], y[r][1]) for r in range(4)]
+    pairs += [(-1, H[r][j][1], y[r][0]) for r in range(4)]
     return feed_chain(pairs, GRAM_PSH)
 
 
@@ -87,7 +87,7 @@ def gram(H, y, sigma2):
         K[str(i), str(i)] = (gram_re(H, i, i, int(sigma2)), 0)
         for j in range(i):
             K[str(i), str(j)] = (gram_re(H, i, j), gram_im(H, i, j))
-        K["z", str(i)] = (conj_z_re(H, y, i), conj_z_im(H, y, i))
+        K["z", str(i)] = (neg_conj_z_re(H, y, i), neg_conj_z_im(H, y, i))
     return K
 
 
@@ -97,54 +97,93 @@ def pivot(d):
 
 
 def scale(inv, value):
-    return (ops.sat16(ops.rsh(inv * value[0], SCALE_OSH)),
-            ops.sat16(ops.rsh(inv * value[1], SCALE_OSH)))
+    """A scaled value: the product taken twice and shifted by one more bit,
+    which is the product rounded once to the Q2.14 (or Q7.9) grid."""
+    acc = ops.sat32(value * inv + value * inv)
+    return ops.sat16(ops.rsh(acc, SCALE_OSH + 1))
 
 
-def first_column(H, y, sigma2):
-    K = gram(H, y, sigma2)
-    _, inv = pivot(K["0", "0"][0])
-    return np.array([scale(inv, K[row, "0"]) for row in ("1", "2", "3", "z")])
-
-
-def update(block, K, a, b, real_only=False):
-    """K - a conj(b) (or K + a conj(b) for the x rows) in the block's formats."""
-    if block == "x":
-        start, osh, sign = K[0] << 10, 10, 1
-    else:
-        start, osh, sign = K[0] << 15, 15, -1
-    re = chain(start, [(sign, a[0], b[0]), (sign, a[1], b[1])])
-    re = ops.sat16(ops.rsh(re, osh))
+def delta(a, h, osh, real_only=False):
+    """-a conj(h), the update of one entry before it is added to K."""
+    acc = ops.sat32(ops.sat32(-(a[0] * h[0])) - a[1] * h[1])
+    re = ops.sat16(ops.rsh(acc, osh))
     if real_only:
         return (re, 0)
-    start = (K[1] << 10) if block == "x" else (K[1] << 15)
-    im = chain(start, [(sign, a[1], b[0]), (-sign, a[0], b[1])])
-    return (re, ops.sat16(ops.rsh(im, osh)))
+    acc = ops.sat32(a[0] * h[1] - a[1] * h[0])
+    return (re, ops.sat16(ops.rsh(acc, osh)))
 
 
-def factor(K):
-    """Run the four pivots on the entry dictionary K in place; returns x."""
+def add(k, d):
+    return (ops.sat16(k[0] + d[0]), ops.sat16(k[1] + d[1]))
+
+
+def next_pivot(k, head):
+    """The diagonal entry at 2^15, less |head|^2, rounded once."""
+    acc = ops.sat32(ops.sat32((k << 15) - head[0] * head[0]) - head[1] * head[1])
+    return ops.sat16(ops.rsh(acc, 15))
+
+
+# Rows of each step's stream, in order, and the entries each column scales
+STREAM_ROWS = [["2", "3", "z", "e0"], ["3", "z", "e0", "e1"], ["z", "e0", "e1", "e2"],
+               ["e0", "e1", "e2", "e3"]]
+COLUMN_ROWS = [["1", "2", "3", "z"], ["2", "3", "z", "e0"], ["3", "z", "e0", "e1"],
+               ["z", "e0", "e1", "e2"]]
+
+
+def window_rows(b, k):
+    """Rows of column b that step k updates, in stream order. The diagonal of
+    the next pivot column is left out, because it becomes the next pivot."""
+    rows = STREAM_ROWS[k]
+    if b == "z":
+        return [r for r in rows if r.startswith("e")]
+    if int(b) == k + 1:
+        return rows
+    return rows[rows.index(b):]
+
+
+def factor(K, trace=None):
+    """Four pivots on the Gram entries K; returns x in Q3.13.
+
+    Each step scales the pivot column, then updates every later column:
+    a delta -l_a conj(l_b) is formed for each row and added to the entry
+    (saturated to 16 bits), or becomes the entry where the row is new. The
+    next pivot is the diagonal entry less the square of its scaled value,
+    rounded once.
+    """
+    if trace is None:
+        trace = {}
+    K = dict(K)
+    d = K["0", "0"][0]
     for k in range(4):
+        root, inv = pivot(d)
+        trace["d%d" % k], trace["L%d" % k], trace["r%d" % k] = d, root, inv
         col = str(k)
-        _, inv = pivot(K[col, col][0])
-        rows = [r for r in ROWS if ROWS.index(r) > k and r not in ("e%d" % m for m in range(k, 4))]
-        scaled = {r: scale(inv, K[r, col]) for r in rows}
-        scaled["e%d" % k] = (inv, 0)
-        order = rows + ["e%d" % k]
-        for b in COLS[k + 1:]:
-            for a in order:
-                if b != "z" and ROWS.index(a) < ROWS.index(b):
-                    continue
-                if b == "z" and not a.startswith("e"):
-                    continue
-                block = "x" if b == "z" else "k"
-                old = K.get((a, b), (0, 0))
-                K[a, b] = update(block, old, scaled[a], scaled[b], real_only=(a == b))
-    return np.array([K["e%d" % m, "z"] for m in range(4)])
+        scaled = {row: (scale(inv, K[row, col][0]), scale(inv, K[row, col][1]))
+                  for row in COLUMN_ROWS[k]}
+        scaled["e%d" % k] = (ops.sat16(ops.rsh(256 * inv, SCALE_OSH)), 0)
+        for row, value in scaled.items():
+            trace["l%d:%s" % (k, row)] = value
+        for b in [str(c) for c in range(k + 1, 4)] + ["z"]:
+            osh = 10 if b == "z" else 15
+            for row in window_rows(b, k):
+                step = delta(scaled[row], scaled[b], osh, real_only=(row == b))
+                trace["D%d:%s%s" % (k, row, b)] = step
+                K[row, b] = add(K[row, b], step) if (row, b) in K else step
+                trace["K%d:%s%s" % (k, row, b)] = K[row, b]
+            if b != "z" and int(b) == k + 1:
+                d = next_pivot(K[b, b][0], scaled[b])
+    x = np.array([K["e%d" % m, "z"] for m in range(4)])
+    for m in range(4):
+        trace["x%d" % m] = tuple(x[m])
+    return x
 
 
-def equalize(H, y, sigma2):
-    return factor(gram(H, y, sigma2))
+def equalize(H, y, sigma2, trace=None):
+    K = gram(H, y, sigma2)
+    if trace is not None:
+        for key, value in K.items():
+            trace["G%s%s" % key] = value
+    return factor(K, trace)
 
 
 def equalize_float(H, y, sigma2):
