@@ -366,15 +366,13 @@ def test_result_bus_collision(later, collide):
         assert result.tile_err == [0] * 8
 
 
-# kernel front end on the array against the reference
+# kernel image on the array against the reference
 
 
-def front_cases(rng, count):
+def kernel_cases(rng, count):
     cases = []
     for n in range(count):
-        H = rng.integers(-16384, 16384, size=(4, 4, 2))
-        y = rng.integers(-16384, 16384, size=(4, 2))
-        sigma2 = int(rng.integers(8, 16384))
+        H, y, sigma2 = mmse_ref.random_case(rng)
         cases.append((H, y, sigma2, n))
     # full-scale corners beyond the agreed headroom, where results saturate
     cases.append((np.full((4, 4, 2), -32768), np.full((4, 2), 32767), 32767, count))
@@ -383,21 +381,24 @@ def front_cases(rng, count):
     H = rng.integers(-16384, 16384, size=(4, 4, 2))
     H[:, 0, :] = 0
     cases.append((H, rng.integers(-16384, 16384, size=(4, 2)), 0, count + 2))
+    # a zero channel, and inputs over the whole 16-bit range
+    cases.append((np.zeros((4, 4, 2), dtype=int), rng.integers(-16384, 16384, size=(4, 2)), 1, count + 3))
+    cases.append((rng.integers(-32768, 32768, size=(4, 4, 2)), rng.integers(-32768, 32768, size=(4, 2)),
+                  int(rng.integers(1, 32768)), count + 4))
     return cases
 
 
-@pytest.mark.parametrize("alu_pes", [3, 2])
-def test_front_image_is_bit_exact(alu_pes):
-    image = mmse_map.build_image(alu_pes)
-    assert image.period == (32 if alu_pes == 3 else 48)
-    cases = front_cases(np.random.default_rng(alu_pes), 93)
+def test_kernel_image_is_bit_exact():
+    image = mmse_map.build_image(3)
+    assert image.period == 64
+    cases = kernel_cases(np.random.default_rng(3), 40)
     out, result = mmse_map.run(image, cases)
     assert result.tile_err == [0] * 8
     assert len(result.results) == 2 * len(cases)
     assert sorted(tag for tag, _ in out) == list(range(len(cases)))
     for tag, lanes in out:
         H, y, sigma2, _ = cases[tag]
-        assert np.array_equal(lanes, mmse_ref.first_column(H, y, sigma2)), tag
+        assert np.array_equal(lanes, mmse_ref.equalize(H, y, sigma2)), tag
     # one subcarrier per period, first word after the stated latency
     start = len(image.words) + 2
     cycles = [w.cycle for w in result.results if w.word == 0]
@@ -405,39 +406,64 @@ def test_front_image_is_bit_exact(alu_pes):
     assert np.all(np.diff(cycles) == image.period)
 
 
-@pytest.mark.parametrize("alu_pes", [3, 2])
-def test_front_image_resources(alu_pes):
-    usage = mmse_map.resources(mmse_map.build_image(alu_pes))
-    busy = {tile: (u.slots, u.contexts, u.registers, u.east_lanes, u.west_lanes)
-            for tile, u in usage.items() if u.slots}
-    assert busy == {0: (8, 1, 0, 1, 0), 1: (69, 16, 8, 0, 0), 2: (8, 2, 0, 0, 1)}
-    assert usage[1].sfu_contexts == 2 and usage[1].sfu_busy == 24
+def test_two_alu_pes_are_not_mapped():
+    with pytest.raises(ValueError):
+        mmse_map.build_image(2)
+
+
+def test_kernel_placement_reads_what_it_expects():
+    assert mmse_map.builder().check() == []
+
+
+def test_placement_check_finds_a_late_read():
+    b = mmse_map.builder()
+    # tile 2 folds D0:21 at tau 73; read it a period and more after it was written
+    index = next(i for i, r in enumerate(b.reads) if r.name == "D0:21.I" and r.place[1] == 2)
+    read = b.reads[index]
+    b.reads[index] = read._replace(tau=read.tau + 64)
+    assert any("D0:21.I" in e for e in b.check())
+    # and a lane value read in a slot where a tile in between writes another
+    b = mmse_map.builder()
+    b.lane_writes.append((2, 1, 57 + 64, "stray"))
+    assert any("tile 2 writes stray" in e for e in b.check())
+
+
+KERNEL_SLOTS = 544
+KERNEL_CONTEXTS = 139
+
+
+def test_kernel_image_resources():
+    usage = mmse_map.resources(mmse_map.build_image(3))
     assert all(not u.clashes for u in usage.values())
+    assert all(u.slots <= 3 * 64 and u.contexts <= 24 for u in usage.values())
+    assert [usage[t].sfu_contexts for t in range(8)] == [0, 2, 2, 2, 0, 2, 0, 0]
+    assert sum(u.slots for u in usage.values()) == KERNEL_SLOTS
+    assert sum(u.contexts for u in usage.values()) == KERNEL_CONTEXTS
 
 
 def test_resource_check_finds_clashes():
     image = mmse_map.build_image(3)
-    # a second window on tile 1 PE 0 over slots 4 and 5, where the pivot chain issues
-    extra = AluContext(start=4, len_m1=1, op=ops.MOV, a_kind=ops.SRC_IMM, imm=1,
-                       d_kind=ops.DST_RF, d_pe=2, d_idx=0)
-    words = image.words + ops.cfg_alu_ctx(1, 0, 7, extra)
+    # a second window on tile 1 PE 2 over slots 0 and 1, where the first pivot's Gram runs
+    extra = AluContext(start=0, len_m1=1, op=ops.MOV, a_kind=ops.SRC_IMM, imm=1,
+                       d_kind=ops.DST_RF, d_pe=2, d_idx=7)
+    words = image.words + ops.cfg_alu_ctx(1, 2, 7, extra)
     clashes = mmse_map.resources(image._replace(words=words))[1].clashes
-    assert "PE 0 issues two contexts in slot 4" in clashes
-    # two divides 6 slots apart on one unit
+    assert "PE 2 issues two contexts in slot 0" in clashes
+    # a third divide-unit operation on tile 1 while its square root runs
     words = image.words + [ops.cfg_sfu_ctx(1, 2, SfuContext(start=20, op=ops.SFU_SQRT))]
     clashes = mmse_map.resources(image._replace(words=words))[1].clashes
     assert any(c.startswith("divide unit busy") for c in clashes)
 
 
-def test_front_image_bubbles_write_nothing():
+def test_kernel_bubbles_write_nothing():
     image = mmse_map.build_image(3)
-    cases = front_cases(np.random.default_rng(7), 4)[:4]
+    cases = kernel_cases(np.random.default_rng(7), 4)[:4]
     stream = [cases[0], None, cases[1], None, None, cases[2], cases[3]]
     out, result = mmse_map.run(image, stream)
     assert result.tile_err == [0] * 8
     assert [w.tag for w in result.results] == [0, 0, 1, 1, 2, 2, 3, 3]
     for tag, lanes in out:
-        assert np.array_equal(lanes, mmse_ref.first_column(*cases[tag][:3]))
+        assert np.array_equal(lanes, mmse_ref.equalize(*cases[tag][:3]))
 
 
 def test_zero_and_negative_pivots_are_defined():
@@ -446,7 +472,7 @@ def test_zero_and_negative_pivots_are_defined():
     assert mmse_ref.pivot(-3) == (0, 32767)
     assert mmse_ref.pivot(8192) == (16384, 512)
     # a column scaled by the saturated reciprocal saturates in turn
-    assert mmse_ref.scale(32767, (8192, -8192)) == (32767, -32768)
+    assert (mmse_ref.scale(32767, 8192), mmse_ref.scale(32767, -8192)) == (32767, -32768)
 
 
 # fixed-point kernel against floating point
