@@ -436,14 +436,19 @@ class Kernel:
                       d_kind=ops.DST_RF, d_pe=pe, d_idx=dst + k)
                 b.lane_read(t, q, new, part(f"D{k}:e{k}z", q))
                 b.wrote(rf(t, pe, dst + k), new + 6, part(f"K{k}:e{k}z", q))
-            out = ends[3][-1] + 6 + 3 + 4 * q
-            b.alu(t, pe, out, 4, f"x out {'IQ'[q]}", op=ops.MOV, a_kind=ops.SRC_RF, a_idx=0, a_step=1,
-                  d_kind=ops.DST_RES, d_idx=4 * q, d_step=1)
+            # each x value taken twice and halved, so that only odd offsets
+            # write: real parts to staging indices 0, 2, 4, 6 and imaginary
+            # parts a slot later to 1, 3, 5, 7, which gives the interface's
+            # entry layout with lane 3 of each word written last
+            out = ends[3][-1] + 7 + q
+            b.alu(t, pe, out, 8, f"x out {'IQ'[q]}", op=ops.MAC, grp=1, clr=1, osh=1,
+                  a_kind=ops.SRC_RF, a_idx=0, a_step=2, b_kind=ops.SRC_IMM, imm=1,
+                  d_kind=ops.DST_RES, d_idx=(q - 1) & 7, d_step=1)
             for j in range(4):
-                b.read(rf(t, pe, j), out + j, part(f"K3:e{j}z", q))
+                b.read(rf(t, pe, j), out + 2 * j, part(f"K3:e{j}z", q))
+                b.read(rf(t, pe, j), out + 2 * j + 1, part(f"K3:e{j}z", q))
         for k in range(4):
             self.capture(t, 2, k, "z")
-        self.out = ends[3][-1] + 6 + 3
 
     def build(self):
         self.helper()
@@ -493,9 +498,8 @@ def run(image, subcarriers):
         words.setdefault(word.tag, {})[word.word] = word.lanes
     out = []
     for tag, parts in words.items():
-        re = parts.get(0, (0,) * 4)
-        im = parts.get(1, (0,) * 4)
-        out.append((tag, np.array([re, im]).T))
+        lanes = parts.get(0, (0,) * 4) + parts.get(1, (0,) * 4)
+        out.append((tag, np.array(lanes).reshape(4, 2)))
     return out, result
 
 
@@ -590,5 +594,5 @@ def builder(alu_pes=3):
 def build_image(alu_pes=3):
     b = builder(alu_pes)
     feed_table = [s % 4 for s in range(64)]
-    latency = 237
+    latency = 236
     return Image(alu_pes, PERIOD, b.words(), ops.cfg_command(ops.CFG_START), feed_table, latency, "equalize")

@@ -428,7 +428,7 @@ def test_placement_check_finds_a_late_read():
     assert any("tile 2 writes stray" in e for e in b.check())
 
 
-KERNEL_SLOTS = 544
+KERNEL_SLOTS = 552
 KERNEL_CONTEXTS = 139
 
 
