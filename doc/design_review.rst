@@ -32,10 +32,10 @@ First review
      - Three Cholesky columns on one tile need eight divides or square
        roots in 32 cycles, and an SFU does two.
      - serious
-     - One Cholesky column per tile (tiles 3 to 6), square root then
-       reciprocal on that tile's SFU.
-     - kernel mapping slot counts; ``tests/test_model.py``; ``workload``
-       throughput figure
+     - One pivot per tile (tiles 1, 2, 3 and 5 in the kernel image), square
+       root then reciprocal on that tile's SFU.
+     - kernel mapping resource counts (two SFU contexts and 24 busy slots
+       on each pivot tile); ``tests/test_model.py``; ``workload``
    * - R3
      - A streamer read and a collector write meet on one single-port SRAM
        and a result is lost; draining only finished halves costs
@@ -174,3 +174,52 @@ Second review
        those derates.
      - tile constraints; flat timing of every link path, worst link hold
        +197.9 ps at SS (run own-checks-1)
+
+Review of MACN and MSUN
+-----------------------
+
+The two ALU operations added for the kernel mapping were reviewed the same
+way, from the requirements and the specification alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - The one-pass update cannot start the accumulator at K * 2^15, because
+       every term of a context comes from the same sources. A rounded delta
+       added to K then differs from one rounding of the whole sum: K = 1,
+       l_a = l_b = (128, 0) gives 0 against 1.
+     - serious
+     - The kernel's arithmetic is defined as the rounded delta added to K
+       with 16-bit saturation, except for the next pivot, which keeps one
+       rounding. The reference model and the image follow it.
+     - ``tests/test_model.py`` (kernel image bit for bit); ``workload``;
+       ``slow_sink``
+   * - A2
+     - A window cut at P - 1 that has groups could be read three ways: no
+       write, the complete groups write, or the cut group writes too.
+     - serious
+     - Complete groups write as usual, and a group whose last slot would lie
+       past P - 1 is never written, as the model and the RTL do.
+     - ``tests/test_model.py`` accumulate groups with a cut window; the ALU
+       PE unit testbench's random programs
+   * - A3
+     - The new operations' text did not say whether the pipeline timing
+       rules, written for ``MAC``, ``MSU`` and ``ACA``, cover them.
+     - serious
+     - The accumulating operations are named once and both subsections use
+       the name.
+     - specification; the ALU PE unit testbench
+   * - A4
+     - Wording: a quotation of an old table entry, a group start that read
+       as every offset for ``grp`` = 0, and a sentence that gave the
+       imaginary part to ``MSUN`` where the mapping uses ``MACN``.
+     - minor
+     - Reworded.
+     - specification

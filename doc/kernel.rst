@@ -3,19 +3,22 @@ Phasmid-CGRA MMSE kernel
 
 The array equalizes each subcarrier with a 4-layer MMSE solve,
 x = (H^H H + sigma^2 I)^-1 H^H y, built on a Cholesky factorization. The
-reference model defines its arithmetic bit for bit. The array runs the front
-end of it today, up to the first pivot and its scaled column, because the
-later pivot steps do not yet fit the tiles.
+configuration image runs the whole kernel with three ALU PEs per tile at a
+period of 64 cycles, so the array takes one subcarrier every 64 cycles. The
+plan's 32 cycles is not reached; the section Period says what stands in the
+way. The reference model defines the arithmetic bit for bit, and the array
+model and the RTL testbench match it on every subcarrier they run.
 
 Algorithm
 ---------
 
 We factor the Hermitian 9 x 9 matrix [[G, Z^H, I], [Z, 0, 0], [I, 0, 0]] with a
 right-looking Cholesky over its first four pivots only. Here G = H^H H +
-sigma^2 I and Z = conj(z) with z = H^H y. Row z then ends as conj(w) with
+sigma^2 I and Z = -conj(z) with z = H^H y. Row z then ends as -conj(w) with
 w = L^-1 z, and rows e0 to e3 end as the rows of L^-1, so that after the
-fourth pivot row e_m, column z holds x_m. Every step k does the same three
-things:
+fourth pivot row e_m, column z holds x_m. We negate Z so that this entry is
+x itself and no sign change is left at the end. Every step k does the same
+three things:
 
 1. take the pivot d_k, its root L_kk = sqrt(d_k) and the reciprocal 1/L_kk,
 2. scale the entries below the pivot, l_a = K_ak / L_kk,
@@ -27,20 +30,21 @@ against column z. Step k updates 15, 14, 11 and 6 values for k = 0 to 3 and
 creates 8, 6, 4 and 2 new values in row e_k.
 
 We use this form instead of a back substitution at the end because the back
-substitution reads the first column of L last. At P = 32 a pivot step takes at
-least 44 cycles (square root 12, move to the divider 6, divide 12, scale 6,
-update 8), so L10, L20, L30, 1/L00 and w0 would have to live for about 170
-cycles. With a register file that each subcarrier overwrites after P slots,
-that is six copies of each value. All columns together need about 90 of the
-96 register file entries of the four tiles that would hold them, before any
-working value.
+substitution reads the first column of L last, about 180 cycles after it is
+formed, and every value that lives that long must be copied several times.
+
+An update is formed in two parts. A delta, -l_a conj(l_b), is rounded once to
+the entry's format, and the delta is then added to the entry with 16-bit
+saturation, or becomes the entry where the row is new. The diagonal entry of
+the next pivot column is the exception: the next pivot is that entry at 2^15
+less the square of its scaled value, rounded once, because it lies on the
+critical path and a separate addition would cost six cycles per step.
 
 Number formats
 --------------
 
 The inputs use the headroom of the interface specification, section Input
-headroom. Every product is exact in the 32-bit accumulator, and each value is
-rounded once, when it is written.
+headroom. Every product is exact in the 32-bit accumulator.
 
 .. list-table::
    :header-rows: 1
@@ -57,14 +61,14 @@ rounded once, when it is written.
      - Q1.15
      - [2^-12, 0.5)
      - input
-   * - G (sigma^2 on the diagonal), Z = conj(z)
+   * - G (sigma^2 on the diagonal), Z = -conj(z)
      - Q3.13
      - G_ii < 2.5, other entries < 2
      - 8 products with ``psh`` 2, sigma^2 by ``ACA`` with ``psh`` 2, ``osh`` 15
    * - pivot d_k
      - Q3.13
      - [0, 2.5)
-     - updated G diagonal
+     - Gram diagonal, or the next-pivot accumulation
    * - L_kk
      - Q2.14
      - [0, 1.59)
@@ -73,28 +77,27 @@ rounded once, when it is written.
      - Q7.9
      - up to 64 (L_kk >= 2^-6 follows from sigma^2 >= 2^-12)
      - ``DIV`` with A = 1, B = L_kk, ``ds`` 23
-   * - l (scaled G and Z entries, that is L and conj(w))
+   * - l (scaled G and Z entries)
      - Q2.14
      - abs(L_ik) <= sqrt(G_ii) < 1.59, abs(w_k) <= norm(y) < 1.42
-     - ``MUL`` by 1/L_kk, ``osh`` 8
+     - ``MAC`` of K times 1/L_kk taken twice, ``osh`` 9
    * - rows e against G columns
      - Q8.8
      - up to 101
-     - update with the term K * 2^15 and products of Q7.9 and Q2.14, ``osh`` 15
+     - delta of Q7.9 and Q2.14 products with ``osh`` 15, then ``ADD``
    * - scaled rows e (rows of L^-1)
      - Q7.9
      - up to 64
-     - ``MUL`` by 1/L_kk, ``osh`` 8
+     - as l; the new row e_k is (1/L_kk, 0)
    * - rows e against column z, and x
      - Q3.13
      - [-4, 4)
-     - update with the term K * 2^10, ``osh`` 10
+     - delta with ``osh`` 10, then ``ADD``
 
-An update of an entry in the Q3.13 block starts the accumulator at K * 2^15,
-which is the Q2.14 product scale, subtracts the two products of the real part
-(or of the imaginary part) and writes ``sat16(rsh(acc, 15))``. The products
-are taken in the order a.I b.I, a.Q b.Q for the real part and a.Q b.I,
--a.I b.Q for the imaginary part, with ``sat32`` after each term.
+A scaled value is the product of K and 1/L_kk taken twice in one accumulate
+group and shifted by 9, which is the product rounded once to the 8-bit shift.
+The pivot tile so reads each entry of K once per slot from consecutive
+register file entries and writes its lane only at the end of each group.
 
 Edge cases have defined results because every step is one of the
 specification's operators:
@@ -105,10 +108,9 @@ specification's operators:
 - All writes saturate to 16 bits, so inputs outside the agreed headroom give
   saturated but bit-exact results.
 
-The model returns x in Q3.13, and the interface specification does not yet
-state the format of the output rows. For example, H = 0.25 I and
-sigma^2 = 2^-12 give x = y / 0.2539, and y = (0.0625, -0.03125) comes out as
-(2040, -1020), that is (0.2490, -0.1245).
+For example, H = 0.25 I and sigma^2 = 2^-12 give x = y / 0.2539, and
+y = (0.0625, -0.03125) comes out as (2040, -1020), that is (0.2490,
+-0.1245).
 
 Accuracy
 --------
@@ -131,224 +133,195 @@ error power below -40 dB, 99th percentile below 80 LSB and largest error
 below 256 LSB. Most of the error comes from rounding G and z to Q3.13, which
 the inverse then amplifies, so it grows with the condition number.
 
-Mapped front end
-----------------
+Mapping
+-------
 
-The configuration image runs the first pivot step up to the scaled column.
-It puts [L10, L20, L30, conj(w0)] in Q2.14 on the result bus as two words per
-subcarrier (word 0 holds L10 and L20, word 1 holds L30 and conj(w0), real part
-first), with the subcarrier's tag. The reference for these words is
-``mmse_ref.first_column``. The feed table repeats rows 0 to 3
-(ft[s] = s mod 4), so an 8-slot ``MAC`` window that starts on a multiple of 4
-with index step 3 walks rows 0 to 3 on the I lanes and then on the Q lanes.
-Imaginary parts take a 4-slot ``MAC`` and a 4-slot ``MSU`` window, because the
-feed has no negated lanes.
+Each step's pivot tile takes the square root and the reciprocal and then
+streams its scaled column east on the two eastbound lanes, which every later
+tile passes through. The heads, the scaled values of the later pivot
+columns, go out on lane 1. The rows, the scaled values of the rows that
+later columns update, follow on lane 0 ten slots later. A tile that updates
+column b needs that column's head for the whole pass of the rows, so its east
+neighbour copies the head from lane 1 onto its westbound pair, where it
+arrives eight slots later and stays. Two PEs then read each row pair
+(l.I, l.Q) from lane 0 against the held pair: ``MSU`` with the pair as
+(h.I, h.Q) gives the real delta, and ``MACN`` with the pair as (h.Q, h.I) the
+imaginary delta, each in groups of two terms, one group a row.
 
-Tile 1 holds the pivot. Its pivot chain writes G00 + sigma^2 into SFU operand
-A, the SFU takes the root, one ``MOV`` loads 1 into A and another moves the
-root into B, and the SFU divides. A ``MUL`` window then scales the eight
-entries of the scaling PE's register file by the reciprocal and writes them
-straight into the result staging lanes. Tile 0 sends the real part of conj(z0)
-on its eastbound lane 0, and tile 2 sends the imaginary part on its westbound
-lane 1, so both link directions carry data.
+The tiles have these roles:
 
-.. list-table:: Three ALU PEs, P = 32
+.. list-table::
    :header-rows: 1
 
-   * - Tile, unit
-     - Contexts
-     - Slots
-     - Work
-   * - 0, PE 0
-     - 1
-     - 16-23
-     - Re conj(z0) to eastbound lane 0
-   * - 1, PE 0
-     - 6
-     - 0-8, 12-20, 26
-     - pivot chain to SFU A, Im G30, 1 to A, root to B
-   * - 1, PE 1
-     - 6
-     - 2, 3, 8-31
-     - link values to PE 2, Re G10, Re G20, Im G20
-   * - 1, PE 2
-     - 4
-     - 4-27
-     - Im G10, scaling to the result lanes (12-19), Re G30
-   * - 1, SFU
-     - 2
-     - 14, 0
-     - ``SQRT``, then ``DIV`` in the next period
-   * - 2, PE 0
-     - 2
-     - 16-23
-     - Im conj(z0) to westbound lane 1
+   * - Tile
+     - Role
+   * - 0
+     - Gram values that tiles 2 to 4 fold in, sent on the lanes in the slots
+       in which those folds run
+   * - 1
+     - column 0: its Gram values, pivot 0 and stream 0
+   * - 2
+     - column 1: step 0 update, pivot 1 and stream 1; its own Gram values
+       except the imaginary parts
+   * - 3
+     - column 2: steps 0 and 1, pivot 2 and stream 2; holds column 1's head
+       for tile 2
+   * - 4
+     - column 3, steps 0 and 1; sends column 3 to tile 5; holds column 2's
+       head for tile 3
+   * - 5
+     - column 3, step 2, pivot 3 and stream 3; holds column 3's head for
+       tile 4
+   * - 6
+     - column z: the deltas of all four steps, sent east on both lanes; holds
+       column 3's head for tile 5
+   * - 7
+     - column z: folds the deltas into x and writes the result words; holds
+       column z's head for tile 6
 
-.. list-table:: Two ALU PEs, P = 48
+Column 3 is split over tiles 4 and 5 because one tile cannot hold three
+steps of its deltas and folds in 24 register file entries. Column z is split
+over tiles 6 and 7 because its deltas and running sums need more entries than
+one tile has once its windows run there. Tile 7 folds each delta in the slot
+in which it arrives. A fold window there reads each entry twice, and the
+even slot writes a sum with whatever the lane holds in that slot, which the
+odd slot overwrites with the delta's sum one cycle later.
+
+The pivot chain sets the timing. The next pivot needs the head of its column,
+which leaves the pivot tile seven slots after the reciprocal, so a step takes
+at least 44 cycles. Some steps wait a few slots longer so that no window
+crosses the end of the period and no lane slot or held pair is wanted by two
+values. In subcarrier time (tile-local slots counted from the subcarrier's
+first feed slot):
+
+.. list-table:: Stream timing, P = 64
    :header-rows: 1
 
-   * - Tile, unit
-     - Contexts
-     - Slots
-     - Work
-   * - 0, PE 0
+   * - Step
+     - Pivot tile
+     - Square root issued
+     - First head on lane 1
+     - First row on lane 0
+   * - 0
      - 1
-     - 16-23
-     - Re conj(z0) to eastbound lane 0
-   * - 1, PE 0
-     - 8
-     - 0-8, 20, 26, 28-44
-     - pivot chain, 1 to A, root to B, Im G30, Re G30, west link value
-   * - 1, PE 1
-     - 8
-     - 0-39, 45
-     - scaling (0-7), Re and Im of G10 and G20, east link value
-   * - 1, SFU
+     - 14
+     - 51
+     - 64
+   * - 1
      - 2
-     - 14, 32
-     - ``SQRT``, ``DIV``
-   * - 2, PE 0
-     - 2
-     - 16-23
-     - Im conj(z0) to westbound lane 1
+     - 58
+     - 95
+     - 105
+   * - 2
+     - 3
+     - 102
+     - 143
+     - 156
+   * - 3
+     - 5
+     - 152
+     - 192
+     - 204
 
-The scaling PE's register file holds G10, G20, G30 and conj(z0), real part
-first, in entries 0 to 7. The scaling runs in the period after the feed, so
-each entry is written after the previous subcarrier's scaling has read it and
-before its own subcarrier's scaling reads it. No two writes reach that register
-file in one cycle.
+The rows of stream k are, in order, rows k+2 to 3, z and e_0 to e_k for
+k = 0 to 2, and e_0 to e_3 for step 3. Each column updates a contiguous run
+of them, so one window of each part covers a column's whole step. The feed
+table repeats rows 0 to 3 (ft[s] = s mod 4), so a Gram window of 8 slots
+that starts on a multiple of 4 with index step 3 walks rows 0 to 3 on the I
+lanes and then on the Q lanes.
 
-The tag follows the data. Tile 0 loads its tag register from the feed in slot
-28 (slot 44 at P = 48). Tile 1 loads its own from the eastbound link in slot 8
-(slot 2), in the period after, while tile 0's register still holds the same
-subcarrier, and it holds that tag when the two result words are staged in
-slots 20 and 24 (8 and 12).
+Every value in a register file is written again within the 64 cycles before
+it is last read, and no lane slot carries two values that a later tile needs.
+``map_builder.Builder.check`` holds the schedule to this: the schedule
+records every value that it writes and reads by name, and the check reports
+any read that would see another value. The image uses these resources, as
+``mmse_map.resources`` counts them from the configuration words:
 
-From tile 0's slot 0 of a subcarrier, word 0 leaves tile 7 after 61 cycles at
-P = 32 and 65 cycles at P = 48, and word 1 four cycles later. A bubble in the
-feed gives no result words, because tile 0 then loads a clear valid bit.
-
-The image uses these resources, as ``mmse_map.resources`` counts them from the
-configuration words. The two configurations give the same counts. Register
-entries are those that some context writes, and the SFU of tile 1 is busy 24
-slots of the period.
-
-.. list-table:: Front-end image per tile
+.. list-table:: Full image per tile, P = 64
    :header-rows: 1
 
    * - Tile
      - ALU slots
      - ALU contexts
      - Register entries
-     - Eastbound lanes
-     - Westbound lanes
      - SFU contexts
    * - 0
-     - 8
-     - 1
-     - 0
-     - 1
-     - 0
+     - 101
+     - 21
+     - 11
      - 0
    * - 1
-     - 69
-     - 16
+     - 105
+     - 22
      - 8
-     - 0
-     - 0
      - 2
    * - 2
+     - 86
+     - 19
+     - 12
+     - 2
+   * - 3
+     - 70
+     - 19
+     - 15
+     - 2
+   * - 4
+     - 43
+     - 13
+     - 12
+     - 0
+   * - 5
+     - 49
+     - 16
      - 8
      - 2
+   * - 6
+     - 42
+     - 9
      - 0
      - 0
-     - 1
+   * - 7
+     - 56
+     - 20
+     - 14
      - 0
 
-Resource budget of the full kernel
-----------------------------------
+That is 552 of the 1536 ALU slots and 139 of the 192 contexts.
 
-The full kernel is still not mapped. Accumulate groups and eastbound
-pass-through remove the limits that stopped the earlier mappings (see
-History), but the imaginary part of each update needs an operand that a tile
-cannot hold beside the one that the real part needs.
+The tag follows the data. Tile 0 loads its tag register from the feed in
+slot 4, and tile t loads its own from the eastbound link 30 t slots later in
+subcarrier time, so tile 7 holds the subcarrier's tag from slot 214 until
+after its second result word. Each output row holds x0 to x3 as the
+interface specification lays out entries: tile 7 writes the real parts to
+staging indices 0, 2, 4 and 6 and the imaginary parts a slot later to 1, 3, 5
+and 7, each x value taken twice in a group of two and halved, so that only
+the odd slots write. From tile 0's slot 0 of a subcarrier, word 0 leaves tile
+7 after 236 cycles and word 1 four cycles later. A bubble in the feed gives
+no result words, because tile 0 then loads a clear valid bit.
 
-Each step k broadcasts two streams from its pivot tile. The heads are the
-scaled values l_b of the trailing columns b (k+1 to 3 and z). The rows are
-the scaled values of rows k+2 to 3, z and e_0 to e_(k-1), followed by
-(1/L_kk, 0) for the new row e_k. Each step sends 8 row values, and 8, 6, 4 or
-2 head values. An update of entry (a, b) is a two-term product group for each
-real value:
+Period
+------
 
-- real part, l_a.I l_b.I + l_a.Q l_b.Q, with l_b read as the pair
-  (l_b.I, l_b.Q),
-- imaginary part, l_a.Q l_b.I - l_a.I l_b.Q, with l_b read as the pair
-  (-l_b.Q, l_b.I).
+The kernel needs about 550 ALU slots, which fit the 768 of the array at
+P = 32 with room to spare, but the schedule above does not compress to that
+period. We looked at P = 48 first. There the pivot chain and the held pairs
+fit with a few slots of delay per step (square roots issued in slots 14,
+64, 120 and 181), but tile 6 writes the imaginary deltas of column z on
+lane 1, and every slot that its step-3 window can take puts one of them in a
+slot in which tile 7 must take a head of column z from that lane. Folding
+those deltas in tile 6 and sending only the final imaginary parts to tile 7
+would remove the clash; we have not built that schedule.
 
-A window that walks several rows must re-read the same two column values in
-every group. Only a lane index alternates like that, because a register file
-index moves forward and wraps only after eight entries. The one lane pair that
-a tile holds for as long as a window runs is the westbound pair written by its
-east neighbour, which copies the head from the stream onto that pair 8 slots
-before the window can use it. So in one pass of the rows a tile forms the real
-parts or the imaginary parts of one column, and never both.
-
-We counted four ways around this. The counts come from the step structure
-(33 real and 30 imaginary row updates over the ten column-steps, 43 additions
-into existing entries), not from a mapped image.
-
-.. list-table:: Update routes, three ALU PEs, P = 32
-   :header-rows: 1
-
-   * - Route
-     - ALU slots
-     - Contexts
-     - What it adds to the placement
-   * - Real and imaginary parts in separate tiles
-     - 526
-     - 146
-     - Steps 0 and 1 each need six part tiles and the east neighbour of the
-       last one, from the pivot eastward, so pivots 0 and 1 must sit in tiles
-       0 and 1, and one of them also takes a part.
-   * - Rows sent twice, real parts in the first pass, imaginary parts in the
-       second
-     - 554
-     - 143
-     - Each column's tile waits one pass for its imaginary parts.
-   * - Rows copied into the register file while the real parts are formed,
-       imaginary parts formed from the copies
-     - 584
-     - 150
-     - Two registers per copied row in every column's tile.
-   * - One two-slot window per row and part, with the column value copied
-       into the register file
-     - 504
-     - 183
-     - Nine contexts to spare in the whole array.
-
-The array has 768 ALU slots and 192 contexts, so no route is excluded by its
-totals, and the first three use about three quarters of both. Their lane
-traffic also fits. In the order pivot 0, then the tiles of columns 1, 2, 3
-and z, the busiest tile output carries 56 of its 64 lane values per period in
-the two-pass route. What we could not do is place them. A column's tile also
-takes that column's pivot, keeps the column for up to three steps, and needs
-its east neighbour for the held pair. With the Gram entries of column 3
-computed there, the tile of column 3 needs about 124 ALU slots and 27
-contexts in the two-pass route. Moving that Gram west still leaves about 102
-slots, so column 3 must be split over two tiles, each with its own neighbour
-for the held pair. We did not complete that split, together with register
-lifetimes of under one period everywhere, in this mapping.
-
-With two ALU PEs at P = 48 the array has 128 contexts, fewer than the 143 or
-more that the routes above are counted to need, so that configuration is not
-mapped either.
-
-A ``MAC`` and ``MSU`` variant that negates every second term (one of the
-reserved operations 14 and 15) would remove the problem. Two PEs of one tile
-could then form both parts in one pass from the same pair, one reading it as
-(l_b.I, l_b.Q) and the other as (l_b.Q, l_b.I). By the same count that route
-needs about 494 slots and 125 contexts, with no copies and one pass of the
-rows. This is a change to the specification, and the RTL does not have it.
+At P = 32 more would have to change. Tiles 1 and 2 need 101 and 105 ALU
+slots in this schedule against 96, so part of their Gram work must move to
+other tiles, and all eight tiles are already in use. A value can be read for
+at most 37 cycles after the op that writes it issues, while a pivot step
+takes at least 44, so every entry carried from one step to the next needs
+its fold placed late in that window or a copy, and the Gram values that the
+step-0 folds read, written within the first period, would no longer reach
+those folds. Register file capacity is not the limit: the schedule keeps
+2538 entry cycles of live values per subcarrier, against 6144 that the
+array offers per period at P = 32.
 
 History
 -------
@@ -371,11 +344,18 @@ History
      - Eastbound pass-through (``TAGCFG`` ``link_pass``). A lane that no PE
        writes takes the west neighbour's lane.
    * - Third, held operand pair
-     - No count failed. The routes above fit the totals at about three
-       quarters of the array, but no placement was found that keeps every
-       tile within 96 slots, 24 contexts and one-period register lifetimes.
-     - None made. A negating variant of ``MAC`` and ``MSU`` is the change we
-       would ask for.
+     - One pass of the rows against the held pair gave only the real or the
+       imaginary part of an update, and the column-3 tile needed about 124
+       of 96 ALU slots.
+     - ``MACN`` and ``MSUN`` (operations 14 and 15), which negate every
+       second term, so that two PEs form both parts in one pass.
+   * - Fourth, full kernel
+     - Mapped at P = 64 and bit-exact. At P = 48 a lane slot clash between
+       tiles 6 and 7; at P = 32 the limits in the section Period.
+     - None yet. The throughput target stands open at 64 cycles.
+
+With two ALU PEs the array has 128 contexts, fewer than the 139 that this
+schedule uses, so that configuration is not mapped.
 
 Model interface
 ---------------
@@ -387,13 +367,15 @@ Model interface
      - Returns
    * - ``mmse_map.build_image(alu_pes)``
      - ``Image`` with ``words``, ``start_word``, ``feed_table``, ``period``,
-       ``latency`` and ``reference``
+       ``latency`` and ``reference``; two ALU PEs raise ``ValueError``
+   * - ``mmse_map.builder()``
+     - the ``map_builder.Builder`` with every placed context and every value
+       written and read
    * - ``mmse_map.run(image, subcarriers)``
-     - the result lanes per tag from the array model, and its ``RunResult``
-   * - ``mmse_ref.first_column(H, y, sigma2)``
-     - the front end's result lanes
-   * - ``mmse_ref.equalize(H, y, sigma2)``
-     - x in Q3.13, bit-exact with the arithmetic above
+     - x per tag from the array model, and its ``RunResult``
+   * - ``mmse_ref.equalize(H, y, sigma2, trace)``
+     - x in Q3.13, bit-exact with the arithmetic above; ``trace`` collects
+       every intermediate value by name
    * - ``mmse_map.resources(image)``
      - per tile, the ALU slots and contexts, SFU contexts and busy slots,
        register entries and link lanes written, and any clash of issue slots,
@@ -401,13 +383,12 @@ Model interface
    * - ``phasmid_array.Array(alu_pes).run(config, feed, cycles)``
      - result words on tile 7's ``res_out`` and the error bits
 
-``python3 -m pytest tests/test_model.py`` checks the operators, accumulate
-groups of 2, 4 and 8 terms (restart, write-out, stepped destination and a
-window cut at P - 1), the 10-bit immediate, a westbound link case, eastbound
-pass-through (a value seen in its own slot by every passing tile, a PE write
-taking precedence, and lanes that hold without the bits), three rows of a
-passing stream reduced against a head held on the westbound pair, a
-result-bus collision, the front-end image bit for bit against the reference in both
-configurations (including inputs beyond the headroom, a zero pivot and feed
-bubbles), the resource counts above with two deliberate clashes, and the
-floating-point bound above.
+``python3 -m pytest tests/test_model.py`` checks the operators, ``MACN`` and
+``MSUN``, accumulate groups of 2, 4 and 8 terms (restart, write-out, stepped
+destination and a window cut at P - 1), the 10-bit immediate, the link
+cases, a result-bus collision, the kernel image bit for bit against the
+reference on 45 subcarriers (including inputs beyond the headroom, a zero
+pivot, a zero channel and feed bubbles) with its latency and period, the
+placement check on the image and on a late read and a stray lane write, the
+resource counts with two deliberate clashes, and the floating-point bound
+above.

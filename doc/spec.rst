@@ -744,6 +744,9 @@ Sizing and freeze
 
 The first synthesis gave 18,968 cells per tile with three ALU PEs and
 14,268 with two, against a plan of 26,000, so ``ALU_PES`` is 3 (run
-tile-place-1). The RTL is frozen at commit cf967e7, the RTL that the first
-sign-off of both levels judged. The kernel mapping document describes the
-configuration image and its limits.
+tile-place-1). The RTL was frozen at commit cf967e7, the RTL that the first
+sign-off of both levels judged, and has changed once since, at d705005, to
+add ``MACN`` and ``MSUN``, which the kernel mapping needed. The kernel
+mapping document describes the configuration image: the whole kernel at
+P = 64, one subcarrier every 64 cycles, against the 32 that the plan asks
+of three ALU PEs.
