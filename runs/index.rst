@@ -128,3 +128,13 @@ that involve the SRAMs rest on their typical-only models and are estimates.
      - 
      - 
      - full kernel did not fit: 142 of 96 contexts, then 128 of 96 slots, then about 124 of 96 slots in the column-3 tile
+   * - kernel-map-4
+     - d705005 (RTL), 63fb910 (image)
+     - model, top bench
+     - full kernel, bit-exact in the model and the RTL bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 552 ALU slots, 139 contexts, P = 64; bench FIGURE 64 against 32
