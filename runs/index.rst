@@ -138,3 +138,13 @@ that involve the SRAMs rest on their typical-only models and are estimates.
      - 
      - 
      - 552 ALU slots, 139 contexts, P = 64; bench FIGURE 64 against 32
+   * - make-signoff-1
+     - 287dd9f
+     - both
+     - make signoff from a clean checkout: GDS, sign-off, own checks
+     - +58.4 ps tile, +108.1 ps top, +47.8 ps flat
+     - 0
+     - +9.4 ps tile, +7.1 ps top (FF)
+     - 0
+     - 0 (sign-off drc, sampled windows)
+     - both levels SIGNOFF PASS in 42 minutes
