@@ -109,7 +109,7 @@ the design review that the run covers.
        by its own tile (see below), so every tile's ALU PEs, SFU, both
        result words and all eight contexts of every PE and of the SFU are
        checked. The programs cover accumulator saturation, MAC, MSU and ACA
-       in every PE, product and output rounding, MUL, ADD, SUB, SLA, SRA
+       in every PE, MACN and MSUN in PE 2, product and output rounding, MUL, ADD, SUB, SLA, SRA
        over 15 bits, MIN, MAX, LT, immediates and a register preload; DIV
        with a zero divisor, negative operands and saturation, SQRT of zero,
        of negative values and with a negative B; POLY over all segments; a

@@ -580,7 +580,9 @@ def sfu_words(index, **fields):
 
 def arith_alu_words():
     """Each PE accumulates with MAC, MSU and ACA in turn into one sum, the
-    first one far past saturation. Then MUL, ADD, SUB, SLA and ACC."""
+    first one far past saturation; PE 2 uses MACN and MSUN in place of MAC
+    and MSU, with a term at an odd offset in each. Then MUL, ADD, SUB, SLA
+    and ACC."""
     words = []
     words += context_words(0, 0, start=0, len_m1=11, op=ops.MAC, a_kind=ops.SRC_FEED, a_idx=0,
                            b_kind=ops.SRC_FEED, b_idx=0, clr=1)
@@ -595,9 +597,9 @@ def arith_alu_words():
                            b_kind=ops.SRC_FEED, b_idx=5, d_kind=ops.DST_RES, d_idx=1, psh=1, osh=12)
     words += context_words(2, 4, start=0, len_m1=3, op=ops.ACA, a_kind=ops.SRC_FEED, a_idx=3,
                            psh=7, clr=1)
-    words += context_words(2, 1, start=4, len_m1=1, op=ops.MAC, a_kind=ops.SRC_FEED, a_idx=6,
+    words += context_words(2, 1, start=4, len_m1=1, op=ops.MACN, a_kind=ops.SRC_FEED, a_idx=6,
                            b_kind=ops.SRC_FEED, b_idx=7, psh=2)
-    words += context_words(2, 7, start=6, len_m1=3, op=ops.MSU, a_kind=ops.SRC_FEED, a_idx=1,
+    words += context_words(2, 7, start=6, len_m1=3, op=ops.MSUN, a_kind=ops.SRC_FEED, a_idx=1,
                            b_kind=ops.SRC_FEED, b_idx=2, d_kind=ops.DST_RES, d_idx=2, psh=3, osh=8)
     words += context_words(1, 1, start=16, op=ops.MUL, a_kind=ops.SRC_FEED, a_idx=2,
                            b_kind=ops.SRC_FEED, b_idx=3, d_kind=ops.DST_RES, d_idx=3, osh=15)
