@@ -179,10 +179,11 @@ The tiles have these roles:
      - column z: folds the deltas into x and writes the result words; holds
        column z's head for tile 6
 
-Column 3 is split over tiles 4 and 5 because one tile cannot hold three
-steps of its deltas and folds in 24 register file entries. Column z is split
-over tiles 6 and 7 because its deltas and running sums need more entries than
-one tile has once its windows run there. Tile 7 folds each delta in the slot
+Column 3 is split over tiles 4 and 5 because the delta blocks of its three
+steps, with the lifetimes that this timing gives them, need more register
+file entries than one tile has. Column z is split over tiles 6 and 7 for the
+same reason: tile 6 forms the deltas and keeps none of them, and tile 7 keeps
+the running sums. Tile 7 folds each delta in the slot
 in which it arrives. A fold window there reads each entry twice, and the
 even slot writes a sum with whatever the lane holds in that slot, which the
 odd slot overwrites with the delta's sum one cycle later.
