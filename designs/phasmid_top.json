@@ -102,7 +102,7 @@
   },
   "goal": {
     "figure": "bench_cycles_per_subcarrier",
-    "claimed": 32
+    "claimed": 64
   },
   "lineage": {
     "kind": "own",
