@@ -10,14 +10,7 @@ estimate_parasitics -placement
 
 repair_timing -setup -repair_tns $::env(TNS_END_PERCENT)
 
-# Hold with delay cells
-# The barred list keeps the kit's delay cells out, or the resizer would take
-# them as small buffers on ports and data paths. Hold repair alone may use
-# them, since one does the work of four or five buffers on the port paths
-# that the skew budgets leave short.
-unset_dont_use $::env(HOLD_CELLS)
-source $::env(HOLD_REPAIR_TCL)
-set_dont_use $::env(DONT_USE_CELLS)
+source [file join [file dirname [info script]] hold_with_delay_cells.tcl]
 
 detailed_placement
 check_placement -verbose

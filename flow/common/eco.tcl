@@ -58,10 +58,7 @@ foreach port [all_inputs] {
 
 repair_timing -setup -repair_tns $::env(TNS_END_PERCENT)
 
-# Hold with delay cells, as in the earlier steps
-unset_dont_use $::env(HOLD_CELLS)
-source $::env(HOLD_REPAIR_TCL)
-set_dont_use $::env(DONT_USE_CELLS)
+source [file join [file dirname [info script]] hold_with_delay_cells.tcl]
 
 # Only new and resized cells move
 set changed {}

@@ -7,10 +7,7 @@ estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -repair_tns $::env(TNS_END_PERCENT)
 
-# Hold with delay cells, as after the tree
-unset_dont_use $::env(HOLD_CELLS)
-source $::env(HOLD_REPAIR_TCL)
-set_dont_use $::env(DONT_USE_CELLS)
+source [file join [file dirname [info script]] hold_with_delay_cells.tcl]
 
 detailed_placement
 global_route -end_incremental
