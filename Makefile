@@ -61,10 +61,13 @@ tile:
 top: tile
 	for stage in $(LAYOUT_STAGES); do $(MAKE) $$stage-top || exit 1; done
 
-# Sign-off of both levels from a clean build, then the own checks
+# Sign-off of both levels from a clean build, then the own checks.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
+# the main figures; commit the file afterwards.
+SIGNOFF_FLAGS ?=
 signoff: top
-	$(SIGNOFF) run signoff/phasmid_tile.toml -j $(SIGNOFF_CORES)
-	$(SIGNOFF) run signoff/phasmid_top.toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/phasmid_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/phasmid_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks
 
 # Own checks on the final layouts
