@@ -305,13 +305,19 @@ Period
 
 The kernel needs about 550 ALU slots, which fit the 768 of the array at
 P = 32 with room to spare, but the schedule above does not compress to that
-period. We looked at P = 48 first. There the pivot chain and the held pairs
-fit with a few slots of delay per step (square roots issued in slots 14,
-64, 120 and 181), but tile 6 writes the imaginary deltas of column z on
-lane 1, and every slot that its step-3 window can take puts one of them in a
-slot in which tile 7 must take a head of column z from that lane. Folding
-those deltas in tile 6 and sending only the final imaginary parts to tile 7
-would remove the clash; we have not built that schedule.
+period. We looked at P = 48 first. Laid out by hand with square roots issued in
+slots 14, 64, 120 and 181, tile 6 writes the imaginary deltas of column z
+on lane 1, and every slot that its step-3 window can take puts one of them
+in a slot in which tile 7 must take a head of column z from that lane.
+Keeping those deltas in tile 6 and sending them on later removes that
+clash. A search over the timing of the four steps (square root issue,
+first head, first row) under the lane, held-pair, window and PE-slot
+limits of these tile roles then finds timings, but only with 62 to 80
+cycles between successive streams, against the 53 cycles for which a value
+can be read at that period; no timing with gaps of 60 or less exists. Every
+entry carried from one step to the next would need a copy, and tiles 6 and
+7 have no contexts left for them. The search was a scratch aid and is not
+kept in the repository.
 
 At P = 32 more would have to change. Tiles 1 and 2 need 101 and 105 ALU
 slots in this schedule against 96, so part of their Gram work must move to
