@@ -737,7 +737,7 @@ late derate (280 ps trunk, 260 ps tile, 25 ps in hand), 595 ps after it,
 clock pins. The tile's link hold budget covers that pin imbalance plus the
 derate of the neighbour's tree and of the trunk the two tiles do not share,
 71 ps in all. ``pclk`` has its own tree at the west end. The measured
-figures are in the README and run top-route-1.
+figures are in the README and run make-signoff-2.
 
 Sizing and freeze
 -----------------

@@ -148,3 +148,23 @@ that involve the SRAMs rest on their typical-only models and are estimates.
      - 0
      - 0 (sign-off drc, sampled windows)
      - both levels SIGNOFF PASS in 42 minutes
+   * - port-slew-1
+     - b06aac8
+     - both
+     - GDS, electrical, slack, flat timing
+     - +53.1 ps tile, +116.3 ps top, +40.9 ps flat
+     - 0
+     - +5.8 ps tile, +5.4 ps top, +9.6 ps flat (FF)
+     - 0
+     - not rerun
+     - link slew fixed: 0 output ports driven by delay cells
+   * - make-signoff-2
+     - 6fdb409
+     - both
+     - make signoff from a clean checkout, with the lock: GDS, sign-off, own checks
+     - +53.1 ps tile, +116.3 ps top, +40.9 ps flat
+     - 0
+     - +5.8 ps tile, +5.4 ps top, +9.6 ps flat (FF)
+     - 0
+     - 0 (sign-off drc, sampled windows)
+     - tile PASS, top OPEN on the throughput goal, 47 minutes
