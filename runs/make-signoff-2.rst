@@ -61,4 +61,6 @@ before ``MACN``, the front-end image):
 
 DRC ran on the windows that the command samples, 36 of the tile's 70 and
 215 of the top's 1075, with no violation outside the classes that stock
-blocks break. The top is not signed off because of the throughput goal.
+blocks break. A second draw (``--only drc --seed 2`` on the same layouts)
+passed as well, on another 36 and 215 windows that may overlap the first.
+The top is not signed off because of the throughput goal.
