@@ -1,18 +1,17 @@
 """Fixed-point MMSE kernel in the operators of the array, and a float reference.
 
-    equalize(H, y, sigma2) -> x
+    equalize(H, y, sigma2, trace=None) -> x
         H: (4, 4, 2) ints, row r, layer j, I then Q, Q1.15
         y: (4, 2) ints, Q1.15;  sigma2: int, Q1.15
         x: (4, 2) ints, layer j, I then Q, Q3.13
-    first_column(H, y, sigma2) -> (4, 2) ints, the scaled first column
-        [L10, L20, L30, conj(w0)] in Q2.14, as the front-end image returns it
+        trace: a dict that collects every intermediate value by name
     gram(H, y, sigma2) -> dict of the Q3.13 entries G[i, j] (i >= j, sigma2 on the
-        diagonal) and Z[j] = conj(z[j]), as (re, im) pairs
+        diagonal) and Z[j] = -conj(z[j]), as (re, im) pairs
     equalize_float(H, y, sigma2) -> (4,) complex, x in real units
 
 The kernel is the right-looking Cholesky factorization of the Hermitian matrix
 [[G, Z^H, I], [Z, 0, 0], [I, 0, 0]] over its first four pivots. Rows z and e0..e3
-carry conj(z) and the identity, so after the four steps row e_m, column z holds
+carry -conj(z) and the identity, so after the four steps row e_m, column z holds
 x_m and no back substitution is needed.
 """
 
