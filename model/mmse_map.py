@@ -43,9 +43,6 @@ PIVOT_TILE = [C0, C1, C2, C3]
 GRAM_PSH = 2
 GRAM_OSH = 15
 
-E, W_ = ops.DST_EAST, ops.DST_WEST
-
-
 def rf(tile, pe, index):
     return ("rf", tile, pe, index & 7)
 
@@ -343,12 +340,9 @@ class Kernel:
         rows = window_rows("2", 1)
         self.window(t, z, 1, "2", rows, ("rf", x, 4, 0), 2)
         self.window(t, y, 1, "2", rows, ("rf", y, 4, 1), 2)
-        prev = {"3": ("K0:32", 1), "z": ("K0:z2", 2), "e0": ("D0:e02", 3)}
+        prev = {"3": "K0:32", "z": "K0:z2", "e0": "D0:e02"}
         for pe, q in ((x, 0), (y, 1)):
-            names = []
-            for r in ("3", "z", "e0"):
-                name, index = prev[r]
-                names.append((part(f"D1:{r}2", q), part(name, q), part(f"K1:{r}2", q)))
+            names = [(part(f"D1:{r}2", q), part(prev[r], q), part(f"K1:{r}2", q)) for r in ("3", "z", "e0")]
             base = 1 if q == 0 else 0
             self.fold(t, pe, 114, names, ("rf", 4), ("rf", base), ("rf", pe, 4), f"fold 1 {'im' if q else 're'}")
         self.pivot(t, z, 2, one_at=97)
