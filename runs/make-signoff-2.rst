@@ -58,6 +58,18 @@ before ``MACN``, the front-end image):
    * - throughput figure
      - 32 (front end)
      - 64 (full kernel)
+   * - top synthesized cells, placed cells of both levels
+     - 15,534, 167,236
+     - 15,535, 167,421
+   * - tile utilization, outline width to height
+     - 58.12%, 0.3335
+     - 58.21%, 0.3335
+   * - static IR drop, tile and top
+     - 0.18%, 1.28%
+     - 0.24%, 1.28%
+   * - skew at FF, neighbouring tile clock pins (SS)
+     - 32.4 ps, 1.1 ps
+     - 26.5 ps, 2.4 ps
 
 DRC ran on the windows that the command samples, 36 of the tile's 70 and
 215 of the top's 1075, with no violation outside the classes that stock
