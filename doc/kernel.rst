@@ -319,16 +319,41 @@ entry carried from one step to the next would need a copy, and tiles 6 and
 7 have no contexts left for them. The search was a scratch aid and is not
 kept in the repository.
 
-At P = 32 more would have to change. Tiles 1 and 2 need 101 and 105 ALU
+At P = 32 more would have to change. Tiles 0 and 1 need 101 and 105 ALU
 slots in this schedule against 96, so part of their Gram work must move to
 other tiles, and all eight tiles are already in use. A value can be read for
 at most 37 cycles after the op that writes it issues, while a pivot step
 takes at least 44, so every entry carried from one step to the next needs
-its fold placed late in that window or a copy, and the Gram values that the
-step-0 folds read, written within the first period, would no longer reach
-those folds. Register file capacity is not the limit: the schedule keeps
-2538 entry cycles of live values per subcarrier, against 6144 that the
-array offers per period at P = 32.
+its fold placed late in that window or a copy. Register file capacity is not
+the limit: the schedule keeps 2538 entry cycles of live values per
+subcarrier, against 6144 that the array offers per period at P = 32.
+
+We then retimed the same building blocks for P = 32, with the square roots
+issued at 14, 58, 102 and 146 (the 44-cycle chain) and each stream's rows 11
+slots after its first head, the earliest slot at which every consumer holds
+its head. We worked the slots out with a scratch script, which is not kept,
+and stopped before writing a schedule, because four counts already fail:
+
+- A Gram window must lie within the first period, so its value can be read
+  until tau 68 at the latest, while the first delta of step 0 is readable
+  from tau 69. Each of the 14 Gram values that step 0 folds in needs a copy.
+- In the pivot tile of step b, the two delta windows of stream b - 1 and the
+  I and Q parts of stream b's rows all issue in the slots 10 and 11 after
+  that step's square root, which is four operations for three PEs in every
+  pivot tile. Sending each stream's rows a few slots later than the one
+  before separates them, but it delays every delta.
+- The column-3 tile needs 84 of its 96 ALU slots for its windows, folds,
+  pivot, stream and captures, before its 25 slots of Gram work and the
+  copies of the entries that it carries across a step.
+- Tile 6 holds column z's heads for 5, 7, 9 and 9 slots in the four steps,
+  from the capture's arrival to the end of the window. The first three steps
+  leave free only the slots 6 to 10, 18 to 20 and 30 to 0, and the last
+  step needs 9 in a row, so column z's deltas need the held pair of a second
+  tile.
+
+A schedule at P = 32 therefore needs a new division of the work among the
+tiles (column 3 and column z each over two tiles, the Gram work spread over
+the tiles with free slots in the first period), not a retiming of this one.
 
 History
 -------
@@ -359,6 +384,12 @@ History
    * - Fourth, full kernel
      - Mapped at P = 64 and bit-exact. At P = 48 a lane slot clash between
        tiles 6 and 7; at P = 32 the limits in the section Period.
+     - Retiming at P = 32.
+   * - Fifth, retiming at P = 32
+     - Gram values read until tau 68 against deltas from tau 69, four
+       operations for three PEs in two slots of every pivot tile, 84 of 96
+       slots in the column-3 tile before its Gram work, and 9 slots of
+       column z's held pair wanted where 5 are free.
      - None yet. The throughput target stands open at 64 cycles.
 
 With two ALU PEs the array has 128 contexts, fewer than the 139 that this

@@ -168,3 +168,13 @@ that involve the SRAMs rest on their typical-only models and are estimates.
      - 0
      - 0 (sign-off drc, sampled windows)
      - tile PASS, top OPEN on the throughput goal, 47 minutes
+   * - kernel-map-5
+     - d05bab7 (image unchanged)
+     - model
+     - P = 32 retiming of the P = 64 schedule, stopped at the slot counts
+     - 
+     - 
+     - 
+     - 
+     - 
+     - four counts fail, among them 4 operations for 3 PEs in every pivot tile

@@ -55,7 +55,7 @@ lane 1, and every slot that its step-3 window can take clashes with a head
 of column z that tile 7 must take from that lane. With those deltas kept in
 tile 6, a scratch search over the four steps' timing (not kept) found
 feasible timings only with 62 to 80 cycles between streams, more than the
-53 cycles a value can be read at P = 48, and none with gaps of 60 or less. At P = 32, tiles 1 and 2 need 101 and 105 of 96 ALU slots and a
+53 cycles a value can be read at P = 48, and none with gaps of 60 or less. At P = 32, tiles 0 and 1 need 101 and 105 of 96 ALU slots and a
 value cannot outlive the 44-cycle pivot step; register capacity is not the
 limit (2538 entry cycles of live values per subcarrier against 6144 per
 period). The throughput goal stays open at 64 cycles, and the two-PE
