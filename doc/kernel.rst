@@ -332,7 +332,7 @@ We then retimed the same building blocks for P = 32, with the square roots
 issued at 14, 58, 102 and 146 (the 44-cycle chain) and each stream's rows 11
 slots after its first head, the earliest slot at which every consumer holds
 its head. We worked the slots out with a scratch script, which is not kept,
-and stopped before writing a schedule, because four counts already fail:
+and stopped before writing a schedule, because three counts already fail:
 
 - A Gram window must lie within the first period, so its value can be read
   until tau 68 at the latest, while the first delta of step 0 is readable
@@ -342,18 +342,18 @@ and stopped before writing a schedule, because four counts already fail:
   that step's square root, which is four operations for three PEs in every
   pivot tile. Sending each stream's rows a few slots later than the one
   before separates them, but it delays every delta.
-- The column-3 tile needs 84 of its 96 ALU slots for its windows, folds,
-  pivot, stream and captures, before its 25 slots of Gram work and the
-  copies of the entries that it carries across a step.
 - Tile 6 holds column z's heads for 5, 7, 9 and 9 slots in the four steps,
   from the capture's arrival to the end of the window. The first three steps
   leave free only the slots 6 to 10, 18 to 20 and 30 to 0, and the last
   step needs 9 in a row, so column z's deltas need the held pair of a second
   tile.
 
-A schedule at P = 32 therefore needs a new division of the work among the
-tiles (column 3 and column z each over two tiles, the Gram work spread over
-the tiles with free slots in the first period), not a retiming of this one.
+Tile 7 has no east neighbour and so no held pair, and every other tile
+already has a role. A schedule at P = 32 therefore needs a new division of
+the work among the tiles (column z's deltas over two tiles with held pairs,
+the Gram work of tiles 0 and 1 spread over tiles with free slots in the
+first period, and each stream's rows later against the previous one's), not
+a retiming of this one.
 
 History
 -------
@@ -387,9 +387,8 @@ History
      - Retiming at P = 32.
    * - Fifth, retiming at P = 32
      - Gram values read until tau 68 against deltas from tau 69, four
-       operations for three PEs in two slots of every pivot tile, 84 of 96
-       slots in the column-3 tile before its Gram work, and 9 slots of
-       column z's held pair wanted where 5 are free.
+       operations for three PEs in two slots of every pivot tile, and 9
+       slots of column z's held pair wanted where 5 are free.
      - None yet. The throughput target stands open at 64 cycles.
 
 With two ALU PEs the array has 128 contexts, fewer than the 139 that this

@@ -177,4 +177,4 @@ that involve the SRAMs rest on their typical-only models and are estimates.
      - 
      - 
      - 
-     - four counts fail, among them 4 operations for 3 PEs in every pivot tile
+     - three counts fail, among them 4 operations for 3 PEs in every pivot tile

@@ -24,8 +24,8 @@ array model and the bench still run the P = 64 image.
    * - operations in slots 10 and 11 after a square root, each pivot tile
      - 4 (two delta windows of the previous stream, I and Q rows)
      - 3 PEs
-   * - ALU slots of the column-3 tile without its Gram work
-     - 84 (windows 40, folds 14, stream 18, captures 4, next pivot, pivot and r copies 8)
+   * - ALU slots of tiles 0 and 1, as in the P = 64 image
+     - 101 and 105
      - 96
    * - column z's held pair in tile 6, slots busy per step
      - 5, 7, 9 and 9, the last 9 in a row
@@ -33,8 +33,10 @@ array model and the bench still run the P = 64 image.
 
 The Gram shortfall costs a copy for each of the 14 Gram values that step 0
 folds in, and the pivot-tile clash can be moved by sending each stream's
-rows a few slots later than the previous one's, at the cost of later deltas.
-The last two counts need more tiles for column 3 and column z than this
-division of the work gives them, and all eight tiles are in use. A P = 32
-schedule needs a new division of the work, which this attempt did not
-reach. The throughput goal stays open at 64 cycles.
+rows a few slots later than the previous one's, at the cost of later
+deltas. The last two counts need more room than this division of the work
+gives: column z's deltas need the held pair of a second tile, tile 7 has
+none (it has no east neighbour), and the Gram work of tiles 0 and 1 needs
+free slots elsewhere in the first period, while all eight tiles are in use.
+A P = 32 schedule needs a new division of the work, which this attempt did
+not reach. The throughput goal stays open at 64 cycles.
