@@ -475,6 +475,33 @@ def test_zero_and_negative_pivots_are_defined():
     assert (mmse_ref.scale(32767, 8192), mmse_ref.scale(32767, -8192)) == (32767, -32768)
 
 
+# single-operation forms for a shorter period
+
+EDGES = [-32768, -32767, -257, -256, -255, -129, -128, -127, -1, 0, 1, 127, 128, 129, 255, 256, 257,
+         32766, 32767]
+
+
+def test_scaled_value_is_one_mul():
+    rng = np.random.default_rng(7)
+    values = EDGES + [int(v) for v in rng.integers(-32768, 32768, 300)]
+    recips = [r for r in EDGES if r >= 0] + [int(r) for r in rng.integers(0, 32768, 60)]
+    for value in values:
+        for recip in recips:
+            assert mmse_ref.scale(recip, value) == ops.alu_result(ops.MUL, value, recip, 8, 0)
+
+
+def test_new_row_delta_is_two_muls():
+    # the new row e_k is (1/L_kk, 0), so its delta needs no held pair
+    rng = np.random.default_rng(8)
+    recips = [r for r in EDGES if r >= 0] + [int(r) for r in rng.integers(0, 32768, 60)]
+    heads = [(a, b) for a in EDGES for b in EDGES[::3]] + [tuple(int(v) for v in rng.integers(-32768, 32768, 2))
+                                                         for _ in range(300)]
+    for recip in recips:
+        for head in heads:
+            pair = (ops.alu_result(ops.MUL, head[0], -recip, 10, 0), ops.alu_result(ops.MUL, head[1], recip, 10, 0))
+            assert mmse_ref.delta((recip, 0), head, 10) == pair
+
+
 # fixed-point kernel against floating point
 
 def test_fixed_point_kernel_tracks_float():
