@@ -355,6 +355,24 @@ the Gram work of tiles 0 and 1 spread over tiles with free slots in the
 first period, and each stream's rows later against the previous one's), not
 a retiming of this one.
 
+We then designed new divisions for P = 32 and searched their step timings
+before writing a schedule (run record kernel-map-6). Two single-operation
+forms help. ``MUL`` with ``osh`` 8 gives the scaled value exactly, so a PE
+that holds the I and Q parts of each entry in adjacent registers sends a
+stream at one value a slot. Column z's step-0 delta is two ``MUL``
+operations against 1/L00, because the new row e0 is (1/L00, 0), so it needs
+no held pair. With a single Gram tile, pivots in tiles 1, 2, 3 and 5,
+column 3's first two steps in tile 4 and column z's steps 1 to 3 on the held
+pairs of tiles 5 and 6, timings exist that keep every held pair free of
+overlaps and every tile's fixed-slot operations within three PEs, but none
+keeps the two eastbound lanes clear. Between
+tiles 1 and 4 the lanes must carry streams 0, 1 and 2 at once, and every
+timing searched puts one stream on slots that an earlier one still needs
+further east. In the other divisions we tried, two uses of one held pair
+overlap instead. Relays (a tile sending a value again in a free slot) were not
+searched, and they would cost operations in the pivot tiles, which are
+already the fullest.
+
 History
 -------
 
@@ -389,6 +407,11 @@ History
      - Gram values read until tau 68 against deltas from tau 69, four
        operations for three PEs in two slots of every pivot tile, and 9
        slots of column z's held pair wanted where 5 are free.
+     - A new division of the work.
+   * - Sixth, new divisions at P = 32
+     - With one Gram tile, no timing keeps the eastbound lanes clear for
+       streams 0 to 2 (49,152 orders and lane choices searched). In the
+       other divisions, two uses of one held pair overlap.
      - None yet. The throughput target stands open at 64 cycles.
 
 With two ALU PEs the array has 128 contexts, fewer than the 139 that this
@@ -427,5 +450,6 @@ cases, a result-bus collision, the kernel image bit for bit against the
 reference on 45 subcarriers (including inputs beyond the headroom, a zero
 pivot, a zero channel and feed bubbles) with its latency and period, the
 placement check on the image and on a late read and a stray lane write, the
-resource counts with two deliberate clashes, and the floating-point bound
-above.
+resource counts with two deliberate clashes, the two single-``MUL`` forms
+above against the reference on edge and random values, and the
+floating-point bound above.

@@ -178,3 +178,13 @@ that involve the SRAMs rest on their typical-only models and are estimates.
      - 
      - 
      - three counts fail, among them 4 operations for 3 PEs in every pivot tile
+   * - kernel-map-6
+     - 1031b86 (image unchanged)
+     - model
+     - new divisions of the work for P = 32, step timings searched
+     - 
+     - 
+     - 
+     - 
+     - 
+     - no timing keeps both eastbound lanes clear (49,152 orders and lanes), or a held pair is over-used
