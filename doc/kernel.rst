@@ -361,17 +361,16 @@ forms help. ``MUL`` with ``osh`` 8 gives the scaled value exactly, so a PE
 that holds the I and Q parts of each entry in adjacent registers sends a
 stream at one value a slot. Column z's step-0 delta is two ``MUL``
 operations against 1/L00, because the new row e0 is (1/L00, 0), so it needs
-no held pair. With a single Gram tile, pivots in tiles 1, 2, 3 and 5,
-column 3's first two steps in tile 4 and column z's steps 1 to 3 on the held
-pairs of tiles 5 and 6, timings exist that keep every held pair free of
-overlaps and every tile's fixed-slot operations within three PEs, but none
-keeps the two eastbound lanes clear. Between
-tiles 1 and 4 the lanes must carry streams 0, 1 and 2 at once, and every
-timing searched puts one stream on slots that an earlier one still needs
-further east. In the other divisions we tried, two uses of one held pair
-overlap instead. Relays (a tile sending a value again in a free slot) were not
-searched, and they would cost operations in the pivot tiles, which are
-already the fullest.
+no held pair. With a single Gram tile, pivots in tiles 1, 2, 3 and 5, column
+3's first two steps in tile 4 and column z's steps 1 to 3 on the held pairs
+of tiles 5 and 6, timings exist that keep every held pair free of overlaps
+and every tile's fixed-slot operations within three PEs, but none keeps the
+two eastbound lanes clear. Between tiles 1 and 4 the lanes must carry
+streams 0, 1 and 2 at once, and every timing searched puts one stream on
+slots that an earlier one still needs further east. In the other divisions
+we tried, two uses of one held pair overlap instead. Relays (a tile sending
+a value again in a free slot) were not searched, and they would cost
+operations in the pivot tiles, which are already the fullest.
 
 History
 -------
