@@ -502,6 +502,19 @@ def test_new_row_delta_is_two_muls():
             assert mmse_ref.delta((recip, 0), head, 10) == pair
 
 
+def test_diagonal_delta_from_the_held_pair():
+    # an MSU of the held pair against itself gives the diagonal's delta
+    rng = np.random.default_rng(9)
+    heads = [(a, b) for a in EDGES for b in EDGES] + [tuple(int(v) for v in rng.integers(-32768, 32768, 2))
+                                                     for _ in range(500)]
+    for head in heads:
+        acc = 0
+        for off, part in enumerate(head):
+            term = ops.mac_term(ops.MSU, part, part, 0)
+            acc = ops.acc_update(ops.MSU, acc, term, off == 0)
+        assert mmse_ref.delta(head, head, 15, real_only=True) == (ops.alu_result(ops.MSU, 0, 0, 15, acc), 0)
+
+
 # fixed-point kernel against floating point
 
 def test_fixed_point_kernel_tracks_float():
