@@ -356,21 +356,22 @@ first period, and each stream's rows later against the previous one's), not
 a retiming of this one.
 
 We then designed new divisions for P = 32 and searched their step timings
-before writing a schedule (run record kernel-map-6). Two single-operation
+before writing a schedule (run record kernel-map-6). Three single-operation
 forms help. ``MUL`` with ``osh`` 8 gives the scaled value exactly, so a PE
 that holds the I and Q parts of each entry in adjacent registers sends a
 stream at one value a slot. Column z's step-0 delta is two ``MUL``
 operations against 1/L00, because the new row e0 is (1/L00, 0), so it needs
-no held pair. With a single Gram tile, pivots in tiles 1, 2, 3 and 5, column
-3's first two steps in tile 4 and column z's steps 1 to 3 on the held pairs
-of tiles 5 and 6, timings exist that keep every held pair free of overlaps
-and every tile's fixed-slot operations within three PEs, but none keeps the
-two eastbound lanes clear. Between tiles 1 and 4 the lanes must carry
-streams 0, 1 and 2 at once, and every timing searched puts one stream on
-slots that an earlier one still needs further east. In the other divisions
-we tried, two uses of one held pair overlap instead. Relays (a tile sending
-a value again in a free slot) were not searched, and they would cost
-operations in the pivot tiles, which are already the fullest.
+no held pair. A diagonal delta is one ``MSU`` of the held pair against
+itself, so the tile that holds the head does not need the head's row. With a
+single Gram tile, pivots in tiles 1, 2, 3 and 5, column 3's first two steps
+in tile 4, column z's steps 1 to 3 on the held pairs of tiles 5 and 6, and
+column 3's step-0 diagonal from tile 4's pair, the search finds a timing
+that keeps every held pair free of overlaps, every tile's fixed-slot
+operations within three PEs and both eastbound lanes clear. Its square roots
+issue at 14, 57, 105 and 151. It is a candidate, not a schedule, because the
+Gram windows, folds, copies, register entries, contexts, column z's
+transport to tile 7 and the result words are not yet placed on it. The other
+divisions we tried overload a held pair or the lanes.
 
 History
 -------
@@ -408,10 +409,12 @@ History
        slots of column z's held pair wanted where 5 are free.
      - A new division of the work.
    * - Sixth, new divisions at P = 32
-     - With one Gram tile, no timing keeps the eastbound lanes clear for
-       streams 0 to 2 (49,152 orders and lane choices searched). In the
-       other divisions, two uses of one held pair overlap.
-     - None yet. The throughput target stands open at 64 cycles.
+     - Two divisions overload a held pair. A third keeps the held pairs and
+       PEs within bounds but breaks lane values in every one of 49,152
+       orders and lane choices, until column 3's step-0 diagonal comes
+       from its held pair. That leaves a candidate timing.
+     - None yet. The full schedule on the candidate timing is not built, and
+       the throughput target stands open at 64 cycles.
 
 With two ALU PEs the array has 128 contexts, fewer than the 139 that this
 schedule uses, so that configuration is not mapped.
@@ -449,6 +452,6 @@ cases, a result-bus collision, the kernel image bit for bit against the
 reference on 45 subcarriers (including inputs beyond the headroom, a zero
 pivot, a zero channel and feed bubbles) with its latency and period, the
 placement check on the image and on a late read and a stray lane write, the
-resource counts with two deliberate clashes, the two single-``MUL`` forms
-above against the reference on edge and random values, and the
+resource counts with two deliberate clashes, the three single-operation
+forms above against the reference on edge and random values, and the
 floating-point bound above.

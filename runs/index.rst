@@ -187,4 +187,4 @@ that involve the SRAMs rest on their typical-only models and are estimates.
      - 
      - 
      - 
-     - no timing keeps both eastbound lanes clear (49,152 orders and lanes), or a held pair is over-used
+     - one candidate timing passes held pairs, PEs and lanes; no schedule built on it

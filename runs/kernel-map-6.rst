@@ -19,7 +19,10 @@ Two changes to the building blocks made new divisions possible:
   (-r lz.I, r lz.Q) shifted by 10. Two ``MUL`` operations form it, and it
   needs no held pair.
 
-``test_model`` checks both against the reference.
+A third came out of the search below. Column 3's step-0 diagonal delta is
+minus the squared magnitude of l3, and tile 4 holds l3 in its pair, so one
+``MSU`` of the pair against itself forms it and tile 4 no longer reads
+stream 0's row 3. ``test_model`` checks all three against the reference.
 
 Stream 0's heads follow its reciprocal at once (tau 50). The search varies
 the slack of each later pivot step (0 to 4 cycles before the square root, 0
@@ -60,24 +63,36 @@ their searches did not vary the lanes.
      - timings pass the held pairs and the PEs (for example square roots at
        14, 57, 104 and 152 and first rows at 64, 110, 160 and 206), but
        none of the 49,152 combinations of orders and lanes keeps every lane
-       value intact
+       value intact. The best found breaks 2 values.
+   * - as above, with column 3's step-0 diagonal delta from tile 4's pair
+     - a timing passes every check: square roots at 14, 57, 105 and 151,
+       first heads at 50, 95, 142 and 188 on lane 1, first rows at 63, 109,
+       155 and 202 on lane 0, heads and rows in their natural order
 
-In a random sample of 3,000 of those combinations, the deepest partial
-timing of every one fails on the lanes: 76% when stream 1 is placed and 24%
-when stream 2 is placed. Between tiles 1 and 4 the two eastbound lanes carry
+In a random sample of 3,000 of the third division's combinations, the
+deepest partial timing of every one fails on the lanes: 76% when stream 1
+is placed and 24% when stream 2 is placed. Between tiles 1 and 4 the two eastbound lanes carry
 three streams at once. Stream 0's heads and rows pass on to tiles 3 to 5
 and 7, stream 1's to tiles 4 to 6, and stream 2 starts at tile 3. Every
 searched timing puts some stream's heads or rows, on either lane, in slots
-that an earlier stream still needs further east. In the timing quoted
-above, for example, stream 2's rows leave tile 3 in slots 0 to 7. Stream
+that an earlier stream still needs further east. In the third division's
+timing quoted above, for example, stream 2's rows leave tile 3 in slots 0 to 7. Stream
 0's rows still pass there to tile 4, and stream 1's heads to tiles 4 to 6,
 so they need one lane each (on one lane they would clash with each other),
 and stream 2's rows have neither.
 
-The search did not cover relays (a tile reading a value and sending it again
-in a free slot), nor a stream's rows split over both lanes. Each costs
-operations and contexts in the pivot tiles, which are already the fullest,
-and we did not pursue them. Within this ISA the remaining paths are such
-relays or a division not tried here. The array offers two eastbound lanes
-and one held pair per tile, and every division we tried overloads one or
-the other. The throughput goal stays open at 64 cycles.
+A second search counted the lane values that each timing breaks. We
+stopped it after about a quarter of the combinations, when its best timing
+broke only two: stream 0's row 3 (I and Q), which
+tile 3 overwrites with stream 2's row e2 while tile 4 still needs it for
+column 3's diagonal. Forming that delta from tile 4's held pair, as above,
+removes the need, and the last row of the table follows.
+
+That timing is a candidate, not a schedule. The Gram windows and their
+transport to tiles 1 to 4, the folds and copies, the register entries, the
+contexts, the transport of column z's deltas to tile 7, the result words
+and the tags all have to be placed on top of it, and tiles 1 to 3 carry the
+most fixed-slot work. No configuration image was built, so the throughput
+goal stays open at 64 cycles. The search covered neither relays (a tile
+sending a value again in a free slot) nor a stream's rows split over both
+lanes.
