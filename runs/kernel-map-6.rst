@@ -88,6 +88,15 @@ tile 3 overwrites with stream 2's row e2 while tile 4 still needs it for
 column 3's diagonal. Forming that delta from tile 4's held pair, as above,
 removes the need, and the last row of the table follows.
 
+No timing of that division keeps every window and stream inside one
+period, according to a third search over the row orders of stream 0 that
+keep z and e0 together. In the candidate, stream 0's rows start in slot 31
+and stream 2's in slot 27, so the delta windows of both streams in tiles 2,
+3, 5 and 6 cross the end of the period. In such a window, the group that
+spans the boundary needs a context that adds its first term and writes
+nothing and one that finishes it, besides the contexts for the groups on
+either side: three or four contexts in place of one.
+
 That timing is a candidate, not a schedule. The Gram windows and their
 transport to tiles 1 to 4, the folds and copies, the register entries, the
 contexts, the transport of column z's deltas to tile 7, the result words
