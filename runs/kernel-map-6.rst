@@ -102,11 +102,12 @@ transport to tiles 1 to 4, the folds and copies, the register entries, the
 contexts, the transport of column z's deltas to tile 7, the result words
 and the tags all have to be placed on top of it, and tiles 1 to 3 carry the
 most fixed-slot work. A first count shows how tight that is. A Gram value
-takes two aligned 4-slot chunks of one PE (the diagonal one slot more), so
-columns 0 to 2 need 42 chunks in tiles 0 to 3. After the candidate's
-fixed-slot operations, tiles 1, 2 and 3 leave at most 15, 11 and 6 chunks
-free and tile 0 has 24, which makes 56, and the same tiles must also hold
-the folds, copies, receives and sends of those columns. No configuration image was built, so the throughput
+takes two aligned 4-slot chunks of one PE (a diagonal one slot more), so
+columns 0 to 2 need 40 chunks in tiles 0 to 3 besides G00, which tile 1's
+fixed-slot operations already include. After those operations, tiles 1, 2
+and 3 leave at most 15, 11 and 6 chunks free and tile 0 has 24, which makes
+56, and the same tiles must also hold the folds, copies, receives and sends
+of those columns. No configuration image was built, so the throughput
 goal stays open at 64 cycles. The search covered neither relays (a tile
 sending a value again in a free slot) nor a stream's rows split over both
 lanes.
