@@ -22,7 +22,9 @@ Two changes to the building blocks made new divisions possible:
 A third came out of the search below. Column 3's step-0 diagonal delta is
 minus the squared magnitude of l3, and tile 4 holds l3 in its pair, so one
 ``MSU`` of the pair against itself forms it and tile 4 no longer reads
-stream 0's row 3. ``test_model`` checks all three against the reference.
+stream 0's row 3. ``test_model`` checks the arithmetic of all three against
+the reference, as operator sequences rather than as contexts run in the
+array model.
 
 Stream 0's heads follow its reciprocal at once (tau 50). The search varies
 the slack of each later pivot step (0 to 4 cycles before the square root, 0
@@ -70,23 +72,23 @@ their searches did not vary the lanes.
        155 and 202 on lane 0, heads and rows in their natural order
 
 In a random sample of 3,000 of the third division's combinations, the
-deepest partial timing of every one fails on the lanes: 76% when stream 1
-is placed and 24% when stream 2 is placed. Between tiles 1 and 4 the two eastbound lanes carry
-three streams at once. Stream 0's heads and rows pass on to tiles 3 to 5
-and 7, stream 1's to tiles 4 to 6, and stream 2 starts at tile 3. Every
-searched timing puts some stream's heads or rows, on either lane, in slots
-that an earlier stream still needs further east. In the third division's
-timing quoted above, for example, stream 2's rows leave tile 3 in slots 0 to 7. Stream
-0's rows still pass there to tile 4, and stream 1's heads to tiles 4 to 6,
-so they need one lane each (on one lane they would clash with each other),
-and stream 2's rows have neither.
+deepest partial timing of every one fails on the lanes: 76% when stream 1 is
+placed and 24% when stream 2 is placed. Between tiles 1 and 4 the two
+eastbound lanes carry three streams at once. Stream 0's heads and rows pass
+on to tiles 3 to 5 and 7, stream 1's to tiles 4 to 6, and stream 2 starts at
+tile 3. Every searched timing puts some stream's heads or rows, on either
+lane, in slots that an earlier stream still needs further east. In the third
+division's timing quoted above, for example, stream 2's rows leave tile 3 in
+slots 0 to 7. Stream 0's rows still pass there to tile 4, and stream 1's
+heads to tiles 4 to 6, so they need one lane each (on one lane they would
+clash with each other), and stream 2's rows have neither.
 
-A second search counted the lane values that each timing breaks. We
-stopped it after about a quarter of the combinations, when its best timing
-broke only two: stream 0's row 3 (I and Q), which
-tile 3 overwrites with stream 2's row e2 while tile 4 still needs it for
-column 3's diagonal. Forming that delta from tile 4's held pair, as above,
-removes the need, and the last row of the table follows.
+A second search counted the lane values that each timing breaks. We stopped
+it after about a quarter of the combinations, when its best timing broke
+only two: stream 0's row 3 (I and Q), which tile 3 overwrites with stream
+2's row e2 while tile 4 still needs it for column 3's diagonal. Forming that
+delta from tile 4's held pair, as above, removes the need, and the last row
+of the table follows.
 
 No timing of that division keeps every window and stream inside one
 period, according to a third search over the row orders of stream 0 that
