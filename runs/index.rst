@@ -188,3 +188,13 @@ that involve the SRAMs rest on their typical-only models and are estimates.
      - 
      - 
      - one candidate timing passes held pairs, PEs and lanes; no schedule built on it
+   * - kernel-map-7
+     - 5abccce (image unchanged)
+     - model
+     - P = 48 with three ALU PEs, step timings searched, tiles 1 to 3 placed by hand
+     - 
+     - 
+     - 
+     - 
+     - 
+     - timings pass held pairs and lanes once heads are sent on their own; tile 3's step-1 folds find no free PE
