@@ -319,6 +319,18 @@ entry carried from one step to the next would need a copy, and tiles 6 and
 7 have no contexts left for them. The search was a scratch aid and is not
 kept in the repository.
 
+The reason for those gaps is the phase of the steps (run record kernel-map-7).
+At P = 48 a step takes at least 44 cycles and, without copies, at most 53, so
+every step starts within 9 slots of the same phase of the period, and a tile
+that holds heads of two steps needs them at nearly the same slots. Tiles 3 and
+4 hold two steps each and tile 6 four. Sending each head on its own shortly
+before its column's rows shortens the holdings, and with column z's step 0
+formed by ``MUL`` and its step 1 on tile 5's held pair, step timings pass our
+checks of the held pairs and lanes. The folds then bind. In tile 3, for
+example, the step-1 folds must start in slots 25 to 32, where the step-0 delta
+windows hold one PE from slot 25 and two from slot 27, and the two folds need
+two PEs because their operands do not fit in one PE's registers.
+
 At P = 32 more would have to change. Tiles 0 and 1 need 101 and 105 ALU
 slots in this schedule against 96, so part of their Gram work must move to
 other tiles, and all eight tiles are already in use. A value can be read for
@@ -415,6 +427,14 @@ History
        from its held pair. That leaves a candidate timing.
      - None yet. The full schedule on the candidate timing is not built, and
        the throughput target stands open at 64 cycles.
+   * - Seventh, P = 48 with three ALU PEs
+     - Every step starts at nearly the same phase, so the held pairs of
+       tiles 3, 4 and 6 are wanted by two steps at once. Heads sent on their
+       own and column z's first two steps moved give step timings that pass
+       the held pairs and lanes, but the step-1 folds of tile 3 find no
+       free PE.
+     - None yet. A search that places the folds, Gram windows, registers
+       and contexts with the step timing is the next step.
 
 With two ALU PEs the array has 128 contexts, fewer than the 139 that this
 schedule uses, so that configuration is not mapped.
