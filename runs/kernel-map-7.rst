@@ -88,11 +88,16 @@ fixed length inside their allowed ranges, but free to take any PE, timings
 still pass for first square root slots 15 to 20. That check is too kind,
 because it lets one PE take both folds of a step. We then tied each fold,
 and each I or Q part of a send, to the PE of its I or Q registers, and
-moved the result words to tile 7, which otherwise only captures heads.
-In 50 minutes on each first square root slot from 14
-to 20, that search found no timing. It stopped at its time limit, so this
-is not a proof that none exists, and a second run with wider ranges was
-also stopped unfinished.
+moved the result words to tile 7, which otherwise only captures heads. In
+50 minutes on each first square root slot from 14 to 20, that search found
+no timing. A second run with wider ranges (up to 4 cycles of slack, 6 of
+delay, heads up to 8 slots early) found none in 60 minutes. Tile 3's folds
+need stream 1's rows to follow stream 0's in phase, so a third run took
+only such row slots (the rows of streams 0 and 2 9 to 13 slots after their
+heads, of streams 1 and 3 19 to 22). It found none in 30 minutes, and a sample of it stops at
+step 1 on tile 2's PEs or on the reciprocal leaving the SFU's result
+register before stream 1's rows are sent. All three runs stopped at their
+time limits, so none of this proves that no timing exists.
 
 No image was built, and the throughput goal stays open at 64 cycles. A
 schedule at P = 48 needs a search that places the folds, the Gram windows
