@@ -30,7 +30,8 @@ We then changed four things, one at a time:
 - Each head that a capture needs is sent on its own, shortly before the
   rows of its column, so that a holding lasts little longer than its
   window. The head of the next pivot column still leaves first.
-- All heads travel on lane 0, and each stream's rows take either lane.
+- Each stream's heads and rows may take either lane, where the P = 64
+  schedule sends every stream's heads on lane 1 and its rows on lane 0.
 - Column z's step-0 delta is formed by two ``MUL`` operations (the form
   from kernel-map-6), so it needs no held pair.
 - Column z's step 1 moves to tile 5's held pair, and its deltas go to tile 6
@@ -66,8 +67,8 @@ them may still fail there. The hand placement below counts both.
    * - as above, column z's step 1 on tile 5's pair
      - timings pass for every first square root slot from 14 to 20, for
        example square roots at 14, 58, 104 and 150 and first rows at 73,
-       112, 152 and 209, with the rows of streams 0 to 3 on lanes 0, 1, 1
-       and 0
+       112, 152 and 209, with every head on lane 0 and the rows of streams
+       0 to 3 on lanes 0, 1, 1 and 0
 
 We then placed that timing by hand, tile by tile, with the building blocks
 of the P = 64 schedule, counting slots, register write ports and contexts
@@ -94,10 +95,10 @@ no timing. A second run with wider ranges (up to 4 cycles of slack, 6 of
 delay, heads up to 8 slots early) found none in 60 minutes. Tile 3's folds
 need stream 1's rows to follow stream 0's in phase, so a third run took
 only such row slots (the rows of streams 0 and 2 9 to 13 slots after their
-heads, of streams 1 and 3 19 to 22). It found none in 30 minutes, and a sample of it stops at
-step 1 on tile 2's PEs or on the reciprocal leaving the SFU's result
-register before stream 1's rows are sent. All three runs stopped at their
-time limits, so none of this proves that no timing exists.
+heads, of streams 1 and 3 19 to 22). It found none in 30 minutes, and a
+sample of it stops at step 1 on tile 2's PEs or on the reciprocal leaving
+the SFU's result register before stream 1's rows are sent. All three runs
+stopped at their time limits, so none of this proves that no timing exists.
 
 No image was built, and the throughput goal stays open at 64 cycles. A
 schedule at P = 48 needs a search that places the folds, the Gram windows
