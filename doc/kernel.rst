@@ -326,10 +326,11 @@ that holds heads of two steps needs them at nearly the same slots. Tiles 3 and
 4 hold two steps each and tile 6 four. Sending each head on its own shortly
 before its column's rows shortens the holdings, and with column z's step 0
 formed by ``MUL`` and its step 1 on tile 5's held pair, step timings pass our
-checks of the held pairs and lanes. The folds then bind. In tile 3, for
-example, the step-1 folds must start in slots 25 to 32, where the step-0 delta
-windows hold one PE from slot 25 and two from slot 27, and the two folds need
-two PEs because their operands do not fit in one PE's registers.
+checks of the held pairs and lanes. The folds then bind. In the timing with
+square roots at 14, 58, 104 and 150, for example, tile 3's step-1 folds must
+start in slots 25 to 32, where the step-0 delta windows hold one PE from slot
+25 and two from slot 27, and the two folds need two PEs because their operands
+do not fit in one PE's registers.
 
 At P = 32 more would have to change. Tiles 0 and 1 need 101 and 105 ALU
 slots in this schedule against 96, so part of their Gram work must move to

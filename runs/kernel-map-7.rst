@@ -95,7 +95,8 @@ no timing. A second run with wider ranges (up to 4 cycles of slack, 6 of
 delay, heads up to 8 slots early) found none in 60 minutes. Tile 3's folds
 need stream 1's rows to follow stream 0's in phase, so a third run took
 only such row slots (the rows of streams 0 and 2 9 to 13 slots after their
-heads, of streams 1 and 3 19 to 22). It found none in 30 minutes, and a
+heads, of streams 1 and 3 19 to 22, with up to 5 cycles of slack, 4 of
+delay and heads up to 6 slots early). It found none in 30 minutes, and a
 sample of it stops at step 1 on tile 2's PEs or on the reciprocal leaving
 the SFU's result register before stream 1's rows are sent. All three runs
 stopped at their time limits, so none of this proves that no timing exists.
