@@ -69,6 +69,48 @@ signoff: top
 	$(SIGNOFF) run signoff/phasmid_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(SIGNOFF) run signoff/phasmid_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks
+	$(MAKE) handoff
+
+# Hand-off views of both levels
+# The layout, netlist and abstracts come from each level's final stage, and
+# the parasitics, per-mode constraints and timing reports from its sign-off
+# run, so the sign-off run must come first. A missing file stops the copy.
+HANDOFF ?= build/handoff
+SIGNOFF_OUT ?= build/signoff
+HANDOFF_CORNERS = SS TT FF
+HANDOFF_MODES = func shift
+HANDOFF_REPORTS = setup hold max_slew max_capacitance max_fanout min_pulse_width
+.PHONY: handoff handoff-views-top
+handoff: handoff-views-top handoff-tile handoff-top
+
+# The tile's views are written in its own flow for the top, the top's here.
+handoff-views-top:
+	$(MAKE) abstract-top
+
+handoff-%:
+	rm -rf $(HANDOFF)/$(call design_name,$*)
+	mkdir -p $(HANDOFF)/$(call design_name,$*)/timing
+	set -e; \
+	design=$(call design_name,$*); \
+	out=$(HANDOFF)/$$design; \
+	signoff_out=$(SIGNOFF_OUT)/$$design; \
+	cp $(call results,$*)/6_final.gds $$out/$$design.gds; \
+	cp $(call results,$*)/6_final.v $$out/$$design.v; \
+	cp $(call views_dir,$*)/$$design.lef $$out/; \
+	for corner in ss tt ff; do cp $(call views_dir,$*)/$${design}_$$corner.lib $$out/; done; \
+	cp $$signoff_out/layout/final.pg.v $$out/$${design}_pg.v; \
+	for corner in $(HANDOFF_CORNERS); do \
+		cp $$signoff_out/parasitics/$$corner.spef $$out/$${design}_$$(echo $$corner | tr A-Z a-z).spef; \
+	done; \
+	for mode in $(HANDOFF_MODES); do \
+		cp $$signoff_out/timing/$$mode/SS/effective.sdc $$out/$${design}_$$mode.sdc; \
+		for corner in $(HANDOFF_CORNERS); do \
+			for report in $(HANDOFF_REPORTS); do \
+				cp $$signoff_out/timing/$$mode/$$corner/$$report.rpt $$out/timing/$${mode}_$${corner}_$$report.rpt; \
+			done; \
+		done; \
+	done; \
+	$(PYTHON) scripts/pin_table.py $$out/$$design.lef -o $$out/$${design}_pins.csv
 
 # Own checks on the final layouts
 # Flat timing of the top with every tile copy, per sign-off mode and

@@ -39,6 +39,7 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TILE_VIEWS)/phasmid_tile_ss.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TILE_VIEWS)/phasmid_tile_ff.lib
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TILE_VIEWS)/phasmid_tile_tt.lib
 
 # Cells barred
 # Every flop must have a scan twin of the same output, so DFFHQx4 (Q only)
