@@ -709,7 +709,7 @@ M1 to M6; the supply has M1/M2 rails, M5/M6 straps and pins on M6. The
 placer places the PEs freely, because fenced regions stacked from the south
 cost 22% more wire and 55 ps of slack in trials (run tile-place-1).
 
-The top is 435.6 um wide: eight tiles in R0 along the north edge with
+The top is 426.384 x 241.11 um: eight tiles in R0 along the north edge with
 5.04 um channels, and a 10.08 um routing column at each end that carries
 tile 0's west pins and tile 7's east pins down to the strip. The strip sits
 below the tiles across a 5 um channel, with the SRAMs upright (their pins
