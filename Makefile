@@ -110,7 +110,9 @@ handoff-%:
 			done; \
 		done; \
 	done; \
-	$(PYTHON) scripts/pin_table.py $$out/$$design.lef -o $$out/$${design}_pins.csv
+	$(PYTHON) scripts/pin_table.py $$out/$$design.lef -o $$out/$${design}_pins.csv; \
+	$(PYTHON) scripts/scan_chains.py $(SCAN_TILE_NETLIST) $(if $(filter top,$*),$(SCAN_TOP_NETLIST)) --top $$design \
+		> $$out/$${design}_scan_chains.txt
 
 # Own checks on the final layouts
 # Flat timing of the top with every tile copy, per sign-off mode and

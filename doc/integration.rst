@@ -1,0 +1,192 @@
+Phasmid-CGRA integration notes
+==============================
+
+``phasmid_top`` is one hard block, 426.384 x 241.11 um, that the chip
+places 16 times beside the channel estimator and the demapper, both to its
+south. It contains eight copies of the hard tile ``phasmid_tile``, which the
+block's GDS and netlist already hold, so the chip sees only
+``phasmid_top``. The figures here come from run make-signoff-2 unless a line
+says otherwise.
+
+The block is not signed off. Every check of the sign-off command passes at
+both levels except the top's throughput goal: the configuration image
+equalizes one subcarrier every 64 cycles against the 32 that the
+specification asks for (kernel mapping document, section Period). The
+chip's subcarrier budget must allow 64 cycles per subcarrier and array
+until a faster image exists. A new image is loaded over APB and changes no
+hardware or view.
+
+Hand-off set
+------------
+
+``make signoff`` ends with ``make handoff``, which writes one folder per
+level under ``build/handoff``. The layout, netlist and abstract come from
+the level's final stage, and the parasitics, constraints and timing reports
+from its sign-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``NAME.gds``
+     - final layout; the top's includes the tiles
+   * - ``NAME.v``, ``NAME_pg.v``
+     - final netlist, without and with supply pins
+   * - ``NAME.lef``
+     - abstract: outline, signal pins, supply pins, every layer obstructed
+   * - ``NAME_ss.lib``, ``NAME_tt.lib``, ``NAME_ff.lib``
+     - timing models at SS (0.63 V, 100 C), TT and FF, one corner a session
+   * - ``NAME_ss.spef``, ``NAME_tt.spef``, ``NAME_ff.spef``
+     - extracted parasitics per corner
+   * - ``NAME_func.sdc``, ``NAME_shift.sdc``
+     - constraints of each mode as the sign-off run applied them
+   * - ``timing/MODE_CORNER_REPORT.rpt``
+     - setup, hold, slew, capacitance, fanout and pulse width reports of
+       each mode at SS, TT and FF
+   * - ``NAME_pins.csv``
+     - every signal pin with its side, order along the side, layer and
+       centre
+   * - ``NAME_scan_chains.txt``
+     - each scan chain's input and output ports, length and polarity
+
+The pin table is written from the abstract, so it is the pin order as
+built. The south-edge order of both streams is the one agreed with the
+estimator and the demapper (interface specification, South-edge bit
+order).
+
+Pins and layers
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layers
+   * - south
+     - input stream (132 pins) under the input SRAMs, output stream (132
+       pins) under the output SRAMs
+     - M5
+   * - west
+     - APB, ``irq``, ``clk``, ``pclk``, ``rst_n``, ``presetn``,
+       ``scan_en``, ``test_mode``, 9 scan inputs and outputs
+     - M4, M6
+
+Signals use M1 to M7 inside the block. M8 and M9 carry the block's supply
+mesh, and ``VDD`` and ``VSS`` are pins on M9. The abstract obstructs every
+layer over the whole outline, so chip routes and the chip's own mesh go
+around the block, and the chip's bumps land on the block's M9 rails. The
+sign-off drop analysis feeds each rail from bump points on a 50 um grid,
+``VSS`` offset from ``VDD`` by 25 um in both directions, starting 12.5 um
+from the block's origin. Bumps placed otherwise must be analysed again.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Notes
+   * - ``clk``
+     - 850 MHz
+     - insertion 442.9 ps after the 5% late derate (limit 595 ps), skew
+       28.1 ps across tiles and top at SS
+   * - ``pclk``
+     - 100 MHz
+     - asynchronous to ``clk``; every crossing is inside the block
+   * - ``clk``, ``pclk`` in shift
+     - 100 MHz
+     - ``scan_en`` and ``test_mode`` high
+
+The chip's tree must bring ``clk`` to the west pin of each array at the
+same time, since the specification's 595 ps of insertion matches the
+block's to the other arrays. The timing models carry the insertion as the
+clock tree path, so a chip run with propagated clocks sees it.
+
+Port timing
+-----------
+
+The block closed its ports to these budgets, which the chip must keep:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget
+     - Clock
+   * - input stream (``in_*``)
+     - input delay 420 ps
+     - ``clk``
+   * - output stream (``out_*``)
+     - output delay 590 ps
+     - ``clk``
+   * - APB inputs and outputs
+     - 4.5 ns each way
+     - ``pclk``
+
+The models leave out the path exceptions that use ``-through`` or ``-to``,
+so they may be tighter than the block's own sign-off. The SRAMs have
+typical-only timing views in the kit, so every path that starts or ends at
+an SRAM, in the block and in its models, is an estimate.
+
+Supply and power
+----------------
+
+The specification's 3% static drop per rail is shared out as 2.5% for the
+top and 0.5% for each tile. The block measured 1.28% and 0.24%, with the
+specification's SRAM estimates of 3 mW per 256x128 and 2 mW per 256x64
+macro. The sign-off workload (the full kernel at P = 64) draws 77.3 mW for
+the block with its tiles, 4.42 mW of it in each tile. The chip's own drop
+up to the M9 pins is outside this share.
+
+Resets and bring-up
+-------------------
+
+``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain.
+Each is synchronized inside the block, so both may be asserted and released
+at any time, but each must last at least its minimum length (specification,
+section Resets): 24 ``clk`` and 4 ``pclk`` cycles for ``rst_n``, 4 ``pclk``
+and 8 ``clk`` cycles for ``presetn``. No port takes a transfer while the
+logic behind it is in reset.
+
+Software then loads the kernel and starts the array, all over APB:
+
+1. ``PERIOD`` with P - 1 and ``FEED`` 0 to P - 1 with the image's feed
+   table.
+2. Every configuration word of the image, low half to ``CFG_LO`` and then
+   high half to ``CFG_HI``. A ``CFG_HI`` write ends when the configuration
+   sender takes the word, which is after the previous word's echo from the
+   last tile, or 16 ``clk`` cycles without one.
+3. ``WINDOW`` with the collector window, derived from the image's latency.
+4. ``CTRL`` bit 0 (START). The estimator may then send blocks.
+
+``mmse_map.build_image`` in the model gives the words, feed table, period
+and latency (kernel mapping document, Model interface). Writes that change
+the schedule are refused with ``apb_pslverr`` while the array runs, so a
+new image needs STOP first. ``irq`` is the OR of the enabled sticky error
+bits (interface specification, APB).
+
+Test
+----
+
+The block has full scan with nine chains. Chains 0 to 7 each pass through
+one tile's two chains and the strip's ``clk`` flops beside that tile
+(about 5,520 flops each), and chain 8 holds the 450 ``pclk`` flops. In
+shift mode ``scan_en`` and ``test_mode`` are high and both clocks run at
+100 MHz, and clock gates take ``test_mode`` on their test enable.
+``NAME_scan_chains.txt`` gives each chain's ports, length and polarity as
+traced in the final netlist, and ``make signoff`` shifts a pattern through
+every chain of that netlist in simulation.
+
+What is estimated or unchecked
+------------------------------
+
+- DRC covers the windows that the sign-off command samples, not the whole
+  layout.
+- SRAM timing and the block's drop rest on the kit's typical-only SRAM
+  views and on the specification's SRAM power estimates.
+- The throughput above is the open item that keeps the block from being
+  signed off.
