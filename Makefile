@@ -2,6 +2,7 @@
 
 include tools/tools.mk
 include tools/sim.mk
+include tools/mutants.mk
 
 SIGNOFF ?= signoff
 PYTHON ?= python3
@@ -24,7 +25,7 @@ ci:
 	echo "function checks exit $$function, layout checks exit $$layout"; \
 	test $$function -eq 0 -a $$layout -eq 0
 
-function: model bench
+function: model bench mutant-proofs
 
 model:
 	$(PYTHON) -m pytest -q tests/test_model.py

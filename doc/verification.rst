@@ -428,6 +428,26 @@ Each check was seen to fail on a copy of the RTL with one fault planted.
      - ``arith``
      - the last ``arith_sat`` block comes out with tile 0's rows
 
+Surviving mutants
+-----------------
+
+Three mutants of the sign-off command's draw survive the bench. Two are
+proved equal to the design after the minimum core reset of 24 cycles, so no
+test can tell them apart, and ``make mutant-proofs`` repeats the proofs in
+the landing checks (run mutant-proofs-1):
+
+- the tile's ``e3_zero`` flop in ``alu_pe`` without its reset, because its
+  source is cleared in the first reset cycle;
+- the top's ``read_select`` in ``in_wr`` loaded in every cycle, not only
+  on a read, proved for ``in_wr`` with the feeder and ``test_mode`` low,
+  because the feeder takes the read data only in the cycle after a read.
+
+The third (``core_ctrl``, the state after START) adds one cycle to START
+while the configuration sender is busy. Neither the specification nor the
+interface bounds the latency of START, so no bench check can hold it, and
+it stays a survivor. The same target carries a mutant that must be told
+apart (the ALU accumulator without its reset), and the check fails there.
+
 Running
 -------
 

@@ -198,3 +198,13 @@ that involve the SRAMs rest on their typical-only models and are estimates.
      - 
      - 
      - timings pass held pairs and lanes once heads are sent on their own; tile 3's step-1 folds find no free PE
+   * - mutant-proofs-1
+     - e9c3045
+     - tile and top units
+     - equivalence of the surviving mutants after reset
+     - 
+     - 
+     - 
+     - 
+     - 
+     - two of three survivors proved equal; the planted check mutant fails as it must
