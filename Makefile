@@ -80,7 +80,7 @@ HANDOFF ?= build/handoff
 SIGNOFF_OUT ?= build/signoff
 HANDOFF_CORNERS = SS TT FF
 HANDOFF_MODES = func shift
-HANDOFF_REPORTS = setup hold max_slew max_capacitance max_fanout min_pulse_width
+HANDOFF_REPORTS = setup hold max_slew max_capacitance min_pulse_width
 .PHONY: handoff handoff-views-top
 handoff: handoff-views-top handoff-tile handoff-top
 

@@ -42,8 +42,8 @@ from its sign-off run.
    * - ``NAME_func.sdc``, ``NAME_shift.sdc``
      - constraints of each mode as the sign-off run applied them
    * - ``timing/MODE_CORNER_REPORT.rpt``
-     - setup, hold, slew, capacitance, fanout and pulse width reports of
-       each mode at SS, TT and FF
+     - setup, hold, slew, capacitance and pulse width reports of each mode
+       at SS, TT and FF; an empty report has nothing to list
    * - ``NAME_pins.csv``
      - every signal pin with its side, order along the side, layer and
        centre
