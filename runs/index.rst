@@ -208,3 +208,13 @@ that involve the SRAMs rest on their typical-only models and are estimates.
      - 
      - 
      - two of three survivors proved equal; the planted check mutant fails as it must
+   * - make-signoff-3
+     - 6fd00cc
+     - both
+     - make signoff from a clean checkout, with the lock: GDS, sign-off, own checks, hand-off set
+     - +53.1 ps tile, +116.3 ps top, +40.9 ps flat
+     - 0
+     - +5.8 ps tile, +5.4 ps top, +9.6 ps flat (FF)
+     - 0
+     - 0 (sign-off drc, sampled windows)
+     - the figures of make-signoff-2 to the last digit, 38 minutes
