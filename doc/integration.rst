@@ -130,9 +130,9 @@ The block closed its ports to these budgets, which the chip must keep:
 The models leave out the path exceptions that use ``-through`` or ``-to``.
 In this block those are only the bounds between ``clk`` and ``pclk`` on the
 crossings inside it, which no port arc passes, so the port arcs keep the
-constraints that the block was signed off with. The reset pins have setup
-arcs to both clocks and no hold arcs, because the block checks no hold on
-them. The SRAMs have
+constraints that the block was signed off with. ``rst_n`` has setup arcs
+to both clocks and ``presetn`` to ``pclk``, and neither has hold arcs,
+because the block checks no hold on them. The SRAMs have
 typical-only timing views in the kit, so every path that starts or ends at
 an SRAM, in the block and in its models, is an estimate.
 
