@@ -33,7 +33,7 @@ export ADDITIONAL_LIBS = $(SRAM_LIBS) $(TILE_VIEWS)/phasmid_tile_ss.lib
 # Libraries
 # Synthesis and placement time the slow corner. The first Vt named gives
 # flops, ties, taps and clock buffers. The SRAMs have one view, which serves
-# both corners.
+# every corner. The typical set is only for the top's own timing views.
 export ASAP7_USE_VT = LVT RVT
 export CORNER = WC
 export CORNERS = slow fast
