@@ -25,7 +25,9 @@ Conditions
 Every proof starts from a reset held for 24 ``clk`` cycles, the
 specification's minimum core reset, and then lets every input run free.
 Registers are matched by the checker, not paired by name, and an x of the
-golden side may take any value.
+golden side may take any value. The golden's cells are read coarsely, so
+the proofs say nothing about the form of its control logic (glitches or
+crossings), only about the values at the outputs.
 
 .. list-table::
    :header-rows: 1
