@@ -5,8 +5,8 @@ Phasmid-CGRA integration notes
 places 16 times beside the channel estimator and the demapper, both to its
 south. It contains eight copies of the hard tile ``phasmid_tile``, which the
 block's GDS and netlist already hold, so the chip sees only
-``phasmid_top``. The figures here come from run make-signoff-2 unless a line
-says otherwise.
+``phasmid_top``. The figures here come from run make-signoff-2, which
+make-signoff-3 repeated exactly, unless a line says otherwise.
 
 The block is not signed off. Every check of the sign-off command passes at
 both levels except the top's throughput goal: the configuration image
@@ -101,10 +101,10 @@ Clocks
      - 100 MHz
      - ``scan_en`` and ``test_mode`` high
 
-The chip's tree must bring ``clk`` to the west pin of each array at the
-same time, since the specification's 595 ps of insertion matches the
-block's to the other arrays. The timing models carry the insertion as the
-clock tree path, so a chip run with propagated clocks sees it.
+The specification holds the block's insertion to 595 ps so that it matches
+the other arrays, and the chip's tree only has to balance the ``clk`` pins
+of the arrays. The timing models carry the insertion as the clock tree
+path, so a chip run with propagated clocks sees it.
 
 Port timing
 -----------
@@ -142,9 +142,9 @@ Supply and power
 The specification's 3% static drop per rail is shared out as 2.5% for the
 top and 0.5% for each tile. The block measured 1.28% and 0.24%, with the
 specification's SRAM estimates of 3 mW per 256x128 and 2 mW per 256x64
-macro. The sign-off workload (the full kernel at P = 64) draws 77.3 mW for
-the block with its tiles, 4.42 mW of it in each tile. The chip's own drop
-up to the M9 pins is outside this share.
+macro. With the sign-off workload (the full kernel at P = 64) the block
+draws 77.3 mW with its tiles, and the tile's own sign-off gives 4.42 mW a
+tile. The chip's own drop up to the M9 pins is outside this share.
 
 Resets and bring-up
 -------------------
