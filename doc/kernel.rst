@@ -332,6 +332,17 @@ start in slots 25 to 32, where the step-0 delta windows hold one PE from slot
 25 and two from slot 27, and the two folds need two PEs because their operands
 do not fit in one PE's registers.
 
+Solved exactly (run record kernel-map-8), the same conditions with the folds
+tied to their PEs hold no timing while streams 1 to 3 are sent from two PEs,
+because tile 2 then needs four PEs at step 1. With every stream sent by
+``MUL`` with ``osh`` 8 from one PE, as stream 0 already is, timings exist
+for every first square root slot from 14 to 20, for example square roots at
+14, 60, 105 and 151 and first rows at 73, 112, 153 and 210. Tile 3's
+step-1 folds then have tau 121 to 129. These are necessary conditions only:
+the registers that the one-PE sends need, the Gram windows and their
+transport, the contexts and the result words are not yet placed on that
+timing.
+
 At P = 32 more would have to change. Tiles 0 and 1 need 101 and 105 ALU
 slots in this schedule against 96, so part of their Gram work must move to
 other tiles, and all eight tiles are already in use. A value can be read for
@@ -434,8 +445,14 @@ History
        own and column z's first two steps moved give step timings that pass
        the held pairs and lanes, but the step-1 folds of tile 3 find no
        free PE.
-     - None yet. A search that places the folds, Gram windows, registers
-       and contexts with the step timing is the next step.
+     - The timing conditions solved exactly (eighth).
+   * - Eighth, P = 48 step timing solved exactly
+     - With streams 1 to 3 sent from two PEs, no timing exists: tile 2
+       needs four PEs at step 1. One of kernel-map-7's three searches had
+       ranges that closed tile 3's fold window by construction.
+     - Every stream sent by ``MUL`` from one PE, which gives timings for
+       every first slot from 14 to 20. The schedule on such a timing is
+       not built, and the throughput target stands open at 64 cycles.
 
 With two ALU PEs the array has 128 contexts, fewer than the 139 that this
 schedule uses, so that configuration is not mapped.

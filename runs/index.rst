@@ -218,3 +218,13 @@ that involve the SRAMs rest on their typical-only models and are estimates.
      - 0
      - 0 (sign-off drc, sampled windows)
      - the figures of make-signoff-2 to the last digit, 38 minutes
+   * - kernel-map-8
+     - 7483362 (image unchanged)
+     - model
+     - P = 48 step timing conditions of kernel-map-7 solved exactly
+     - 
+     - 
+     - 
+     - 
+     - 
+     - no timing with two-PE stream sends; timings for every first slot with one-PE sends; no schedule built

@@ -101,6 +101,12 @@ sample of it stops at step 1 on tile 2's PEs or on the reciprocal leaving
 the SFU's result register before stream 1's rows are sent. All three runs
 stopped at their time limits, so none of this proves that no timing exists.
 
+Run kernel-map-8 later decided all three exactly. The first two spaces hold
+no timing. The third was empty by construction, because the reasoning that
+chose its row slots was the wrong way round: tile 3's folds need stream 1's
+rows close behind stream 0's, and a gap of 6 or more in the row offsets
+closes their window.
+
 No image was built, and the throughput goal stays open at 64 cycles. A
 schedule at P = 48 needs a search that places the folds, the Gram windows
 and their transport, the register entries and the contexts together with
