@@ -101,7 +101,12 @@ it leaves timings for every first slot. For example:
      - 0, 0
 
 Here tile 3's step-1 folds may start in tau 121 to 129, where kernel-map-7's
-timing left no slot.
+timing left no slot. In these solutions the PE that sends a stream may be
+one of the two fold PEs. Timings still exist for every first slot when the
+sends of streams 1 to 3 take a third PE of their own, apart from both fold
+PEs, so that its registers can hold the sums (square roots at 14, 58, 104
+and 151 and first rows at 73, 112, 151 and 210, for example). Each of these
+was also accepted by the check function with the same change.
 
 What this does not show
 -----------------------
@@ -109,7 +114,7 @@ What this does not show
 The conditions are necessary, not sufficient. The one-PE send needs the
 last fold of every sent entry to write its sum into the sending PE's
 registers, next to the other part, and the new row's constants beside them,
-and nobody has counted those registers. The Gram windows of tile 0 and
+and those registers have not been counted. The Gram windows of tile 0 and
 their transport to tiles 2 to 4, column 3's transport from tile 4 to tile
 5, the register entries and contexts of every tile, the tags and the result
 words are still unplaced. A schedule at P = 48 would still not meet the
