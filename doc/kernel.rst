@@ -334,7 +334,8 @@ do not fit in one PE's registers.
 
 Solved exactly (run record kernel-map-8), the same conditions with the folds
 tied to their PEs hold no timing while streams 1 to 3 are sent from two PEs,
-because tile 2 then needs four PEs at step 1. With every stream sent by
+where the PEs of the pivot tiles 3 and 5 and the held pairs bind together.
+With every stream sent by
 ``MUL`` with ``osh`` 8 from one PE, as stream 0 already is, timings exist
 for every first square root slot from 14 to 20, for example square roots at
 14, 60, 105 and 151 and first rows at 73, 112, 153 and 210. Tile 3's
@@ -447,9 +448,10 @@ History
        free PE.
      - The timing conditions solved exactly (eighth).
    * - Eighth, P = 48 step timing solved exactly
-     - With streams 1 to 3 sent from two PEs, no timing exists: tile 2
-       needs four PEs at step 1. One of kernel-map-7's three searches had
-       ranges that closed tile 3's fold window by construction.
+     - With streams 1 to 3 sent from two PEs, no timing exists, because
+       the pivot tiles' PEs and the held pairs bind together. One of
+       kernel-map-7's three searches had ranges that closed tile 3's fold
+       window by construction.
      - Every stream sent by ``MUL`` from one PE, which gives timings for
        every first slot from 14 to 20. The schedule on such a timing is
        not built, and the throughput target stands open at 64 cycles.

@@ -63,10 +63,34 @@ Second, in every step-1 timing of those ranges, tile 2's two step-0 delta
 windows of column 1 and the I and Q sends of stream 1's rows fall on the
 same slots, which takes four PEs.
 
-With the row offsets free, tile 2 still binds, because the P = 64 building
-block sends the rows of streams 1 to 3 from two PEs (the I parts from one,
-the Q parts from the other). The form that kernel-map-6 introduced for
-stream 0 takes one PE instead: ``MUL`` with ``osh`` 8 against the
+With the row offsets free, no single condition is to blame. We left out one
+check at a time over the wider range and counted the first slots (of seven)
+that then have a timing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check left out
+     - First slots with a timing
+   * - none
+     - 0
+   * - PEs of tile 1, 4, 6 or 7
+     - 0
+   * - PEs of tile 2
+     - 1
+   * - PEs of tile 5
+     - 4
+   * - PEs of tile 3
+     - 5
+   * - lanes
+     - 2
+   * - held pairs
+     - 7
+
+The pivot tiles of steps 2 and 3 bind with the held pairs. There the P = 64
+building block sends each stream from two PEs (the I parts from one, the Q
+parts from the other) beside the folds and delta windows. The form that
+kernel-map-6 introduced for stream 0 takes one PE instead: ``MUL`` with ``osh`` 8 against the
 reciprocal gives the scaled value exactly, one value a slot, from a PE that
 holds the I and Q parts of each entry side by side. Used for every stream,
 it leaves timings for every first slot. For example:
