@@ -16,16 +16,16 @@ inside the period, the reciprocal still in the SFU's result register, and
 fixed-slot operations with the folds tied by label to the PEs of their I or
 Q registers, three PEs a tile. OR-Tools' CP-SAT solver (``sat_runner``)
 solved each model in under a second, and z3 gave the same answers on the
-third run's space. Before
-trusting a proof of no timing, we held the model against the search's check
-function:
+third run's space. Before trusting a proof of no timing, we held the model
+against the search's check function:
 
 - every step-0 timing that the search accepts for four of its runs (30,048
   to 71,616 each) was blocked in the model, which then had no solution, and
   600 of them were each accepted by the model;
 - with earlier steps fixed, every completion of one step that the check
   accepts was blocked, again leaving no solution (at step 1 with every
-  condition, at steps 2 and 3 with the held pairs or the lanes left out);
+  condition, at steps 2 and 3 with the held pairs or the lanes left out,
+  and with wider row ranges, since the third run's have no step-1 timing);
 - 346 random points at every depth and about 800 single-parameter changes
   of accepted points gave the same verdict in both;
 - the example timing of kernel-map-7 (square roots at 14, 58, 104 and 150)
@@ -90,10 +90,11 @@ that then have a timing:
 The pivot tiles of steps 2 and 3 bind with the held pairs. There the P = 64
 building block sends each stream from two PEs (the I parts from one, the Q
 parts from the other) beside the folds and delta windows. The form that
-kernel-map-6 introduced for stream 0 takes one PE instead: ``MUL`` with ``osh`` 8 against the
-reciprocal gives the scaled value exactly, one value a slot, from a PE that
-holds the I and Q parts of each entry side by side. Used for every stream,
-it leaves timings for every first slot. For example:
+kernel-map-6 introduced for stream 0 takes one PE instead: ``MUL`` with
+``osh`` 8 against the reciprocal gives the scaled value exactly, one value a
+slot, from a PE that holds the I and Q parts of each entry side by side.
+Used for every stream, it leaves timings for every first slot. For example
+(step 3 has no next pivot, so its heads go only to captures):
 
 .. list-table::
    :header-rows: 1
@@ -122,7 +123,7 @@ it leaves timings for every first slot. For example:
      - 151
      - 188
      - 210
-     - 0, 0
+     - (captures only), 0
 
 Here tile 3's step-1 folds may start in tau 121 to 129, where kernel-map-7's
 timing left no slot. In these solutions the PE that sends a stream may be
