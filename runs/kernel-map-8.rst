@@ -94,7 +94,7 @@ kernel-map-6 introduced for stream 0 takes one PE instead: ``MUL`` with
 ``osh`` 8 against the reciprocal gives the scaled value exactly, one value a
 slot, from a PE that holds the I and Q parts of each entry side by side.
 Used for every stream, it leaves timings for every first slot. For example
-(step 3 has no next pivot, so its heads go only to captures):
+(the head lane is that of the head that the next pivot takes):
 
 .. list-table::
    :header-rows: 1
@@ -123,7 +123,7 @@ Used for every stream, it leaves timings for every first slot. For example
      - 151
      - 188
      - 210
-     - (captures only), 0
+     - none, 0
 
 Here tile 3's step-1 folds may start in tau 121 to 129, where kernel-map-7's
 timing left no slot. In these solutions the PE that sends a stream may be
