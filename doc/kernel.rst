@@ -333,11 +333,11 @@ start in slots 25 to 32, where the step-0 delta windows hold one PE from slot
 do not fit in one PE's registers.
 
 Solved exactly (run record kernel-map-8), the same conditions with the folds
-tied to their PEs hold no timing while streams 1 to 3 are sent from two PEs,
-where the PEs of the pivot tiles 3 and 5 and the held pairs bind together.
-With every stream sent by
-``MUL`` with ``osh`` 8 from one PE, as stream 0 already is, timings exist
-for every first square root slot from 14 to 20, for example square roots at
+tied to their PEs hold no timing in the searched ranges while streams 1 to 3
+are sent from two PEs, where the PEs of the pivot tiles 3 and 5 and the held
+pairs bind together. With every stream sent by ``MUL`` with ``osh`` 8 from
+one PE, as stream 0 already is, timings exist for every first square root
+slot from 14 to 20, for example square roots at
 14, 60, 105 and 151 and first rows at 73, 112, 153 and 210. Tile 3's
 step-1 folds then have tau 121 to 129. These are necessary conditions only:
 the registers that the one-PE sends need, the Gram windows and their
@@ -448,8 +448,9 @@ History
        free PE.
      - The timing conditions solved exactly (eighth).
    * - Eighth, P = 48 step timing solved exactly
-     - With streams 1 to 3 sent from two PEs, no timing exists, because
-       the pivot tiles' PEs and the held pairs bind together. One of
+     - With streams 1 to 3 sent from two PEs, no timing exists in the
+       searched ranges, because the pivot tiles' PEs and the held pairs
+       bind together. One of
        kernel-map-7's three searches had ranges that closed tile 3's fold
        window by construction.
      - Every stream sent by ``MUL`` from one PE, which gives timings for
