@@ -1,8 +1,5 @@
 # Equivalence proofs of the bench's surviving mutants
-
-GATESYN ?= gatesyn
-EQCHECK ?= eqcheck
-FLOW_HOME ?= /opt/orfs/flow
+# GATESYN, EQCHECK and FLOW_HOME come from tools.mk.
 
 MUTANT_CASES ?= tests/cases/mutants
 MUTANT_WORK ?= $(CURDIR)/build/mutants
