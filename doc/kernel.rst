@@ -4,9 +4,9 @@ Phasmid-CGRA MMSE kernel
 The array equalizes each subcarrier with a 4-layer MMSE solve,
 x = (H^H H + sigma^2 I)^-1 H^H y, built on a Cholesky factorization. The
 configuration image runs the whole kernel with three ALU PEs per tile at a
-period of 64 cycles, so the array takes one subcarrier every 64 cycles. The
-plan's 32 cycles is not reached; the section Period says what stands in the
-way. The reference model defines the arithmetic bit for bit, and the array
+period of 48 cycles, so the array takes one subcarrier every 48 cycles. The
+plan's 32 cycles is not reached, and the section Period says what stands in
+the way. The reference model defines the arithmetic bit for bit, and the array
 model and the RTL testbench match it on every subcarrier they run.
 
 Algorithm
@@ -80,7 +80,7 @@ headroom. Every product is exact in the 32-bit accumulator.
    * - l (scaled G and Z entries)
      - Q2.14
      - abs(L_ik) <= sqrt(G_ii) < 1.59, abs(w_k) <= norm(y) < 1.42
-     - ``MAC`` of K times 1/L_kk taken twice, ``osh`` 9
+     - K times 1/L_kk taken twice, ``osh`` 9
    * - rows e against G columns
      - Q8.8
      - up to 101
@@ -94,10 +94,10 @@ headroom. Every product is exact in the 32-bit accumulator.
      - [-4, 4)
      - delta with ``osh`` 10, then ``ADD``
 
-A scaled value is the product of K and 1/L_kk taken twice in one accumulate
-group and shifted by 9, which is the product rounded once to the 8-bit shift.
-The pivot tile so reads each entry of K once per slot from consecutive
-register file entries and writes its lane only at the end of each group.
+A scaled value is the product of K and 1/L_kk taken twice and shifted by 9,
+which is the product rounded once to the 8-bit shift. The image forms it as
+one ``MUL`` with ``osh`` 8, which gives the same value for every operand
+pair, so the pivot tile sends one scaled value a slot.
 
 Edge cases have defined results because every step is one of the
 specification's operators:
@@ -137,16 +137,31 @@ Mapping
 -------
 
 Each step's pivot tile takes the square root and the reciprocal and then
-streams its scaled column east on the two eastbound lanes, which every later
-tile passes through. The heads, the scaled values of the later pivot
-columns, go out on lane 1. The rows, the scaled values of the rows that
-later columns update, follow on lane 0 ten slots later. A tile that updates
-column b needs that column's head for the whole pass of the rows, so its east
-neighbour copies the head from lane 1 onto its westbound pair, where it
-arrives eight slots later and stays. Two PEs then read each row pair
-(l.I, l.Q) from lane 0 against the held pair: ``MSU`` with the pair as
-(h.I, h.Q) gives the real delta, and ``MACN`` with the pair as (h.Q, h.I) the
-imaginary delta, each in groups of two terms, one group a row.
+streams its scaled column east. One PE of the pivot tile holds the column's
+entries as (I, Q) pairs in adjacent registers, in the order of
+``COLUMN_ROWS``, and sends one scaled value a slot by ``MUL`` with ``osh`` 8
+against the reciprocal in the SFU's result register. The rows, the scaled
+values of the rows that later columns update, go out on lane 0, and the new
+row e_k follows as 256 times the reciprocal and then a zero. The heads, the
+scaled values of the later pivot columns, go out one column at a time, each
+shortly before the rows that need it. A tile that updates column b needs
+that column's head for the whole pass of the rows, so its east neighbour
+copies the head from a lane onto its westbound pair, where it arrives eight
+slots later and stays. Two PEs then read each row pair (l.I, l.Q) from
+lane 0 against the held pair. ``MSU`` with the pair as (h.I, h.Q) gives the
+real delta, and ``MACN`` with the pair as (h.Q, h.I) the imaginary delta,
+each in groups of two terms, one group a row. A diagonal delta is one
+``MSU`` of the held pair against itself.
+
+The sums that the next stream sends must end up as pairs in the sending PE.
+A delta window with ``d_step`` 1 writes every other register, and so does an
+``ACA`` in groups of two terms with ``osh`` 15, which over a (K, D) pair in
+adjacent registers gives sat16(K + D) exactly. The real deltas of a column
+therefore land in the odd registers of one PE and the imaginary deltas in
+those of another, next to the old entries in the even registers, and the
+two folds write the real and imaginary sums into alternate registers of the
+sender. A new row's delta is paired with a register that holds a zero
+constant.
 
 The tiles have these roles:
 
@@ -156,73 +171,83 @@ The tiles have these roles:
    * - Tile
      - Role
    * - 0
-     - Gram values that tiles 2 to 4 fold in, sent on the lanes in the slots
-       in which those folds run
+     - Gram values of columns 1 and 2 for tiles 2 and 3, sent on lane 0 in
+       the slots in which those tiles take them
    * - 1
      - column 0: its Gram values, pivot 0 and stream 0
    * - 2
-     - column 1: step 0 update, pivot 1 and stream 1; its own Gram values
-       except the imaginary parts
+     - column 1: step 0 update, pivot 1 and stream 1
    * - 3
      - column 2: steps 0 and 1, pivot 2 and stream 2; holds column 1's head
        for tile 2
    * - 4
-     - column 3, steps 0 and 1; sends column 3 to tile 5; holds column 2's
-       head for tile 3
+     - column 3, steps 0 and 1, with its own Gram values; sends the sums and
+       the next pivot's diagonal entry to tile 5; holds column 2's heads for
+       tile 3
    * - 5
-     - column 3, step 2, pivot 3 and stream 3; holds column 3's head for
-       tile 4
+     - column 3, step 2, pivot 3 and stream 3; column z, step 1, sent east
+       on both lanes; holds column 3's heads for tile 4
    * - 6
-     - column z: the deltas of all four steps, sent east on both lanes; holds
-       column 3's head for tile 5
+     - column z: step 0, the step-1 fold, step 2 with its sums sent to
+       tile 7, and the step-3 deltas; holds column z's step-1 head and column 3's step-2 head
+       for tile 5
    * - 7
-     - column z: folds the deltas into x and writes the result words; holds
-       column z's head for tile 6
+     - column z: the step-3 fold and the result words; holds column z's
+       step-2 and step-3 heads for tile 6
 
-Column 3 is split over tiles 4 and 5 because the delta blocks of its three
-steps, with the lifetimes that this timing gives them, need more register
-file entries than one tile has. Column z is split over tiles 6 and 7 for the
-same reason: tile 6 forms the deltas and keeps none of them, and tile 7 keeps
-the running sums. Tile 7 folds each delta in the slot
-in which it arrives. A fold window there reads each entry twice, and the
-even slot writes a sum with whatever the lane holds in that slot, which the
-odd slot overwrites with the delta's sum one cycle later.
+The pivot chain sets the timing. The next pivot needs the head of its
+column, which leaves the pivot tile seven slots after the reciprocal, so a
+step takes at least 44 cycles. At P = 48 a value can be read for at most 53
+cycles after the op that writes it issues, so every step starts at nearly
+the same phase of the period, and the slots below are those of an exact
+solution of the step timing conditions (run record kernel-map-8). In
+subcarrier time (tile-local slots counted from the subcarrier's first feed
+slot):
 
-The pivot chain sets the timing. The next pivot needs the head of its column,
-which leaves the pivot tile seven slots after the reciprocal, so a step takes
-at least 44 cycles. Some steps wait a few slots longer so that no window
-crosses the end of the period and no lane slot or held pair is wanted by two
-values. In subcarrier time (tile-local slots counted from the subcarrier's
-first feed slot):
-
-.. list-table:: Stream timing, P = 64
+.. list-table:: Stream timing, P = 48
    :header-rows: 1
 
    * - Step
      - Pivot tile
      - Square root issued
-     - First head on lane 1
+     - First head (lane)
      - First row on lane 0
    * - 0
      - 1
      - 14
-     - 51
-     - 64
+     - 51 (1)
+     - 73
    * - 1
      - 2
      - 58
-     - 95
-     - 105
+     - 97 (0)
+     - 112
    * - 2
      - 3
-     - 102
-     - 143
-     - 156
+     - 104
+     - 142 (0)
+     - 151
    * - 3
      - 5
-     - 152
-     - 192
-     - 204
+     - 151
+     - none
+     - 210
+
+The heads that the captures take reach the lanes at these slots:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Column, slot and lane
+   * - 0
+     - 1 at 61 (0), 2 at 65 (1), 3 at 67 (1), z at 71 (1)
+   * - 1
+     - 2 at 97 (0, the first head), 3 at 102 (1), z at 106 (1)
+   * - 2
+     - 3 at 142 (0, the first head), z at 144 (1)
+   * - 3
+     - z at 199 (1)
 
 The rows of stream k are, in order, rows k+2 to 3, z and e_0 to e_k for
 k = 0 to 2, and e_0 to e_3 for step 3. Each column updates a contiguous run
@@ -231,14 +256,41 @@ table repeats rows 0 to 3 (ft[s] = s mod 4), so a Gram window of 8 slots
 that starts on a multiple of 4 with index step 3 walks rows 0 to 3 on the I
 lanes and then on the Q lanes.
 
-Every value in a register file is written again within the 64 cycles before
-it is last read, and no lane slot carries two values that a later tile needs.
-``map_builder.Builder.check`` holds the schedule to this: the schedule
-records every value that it writes and reads by name, and the check reports
-any read that would see another value. The image uses these resources, as
-``mmse_map.resources`` counts them from the configuration words:
+Some placements need a word of explanation:
 
-.. list-table:: Full image per tile, P = 64
+- Tiles 2 and 3 use their Gram values at tau 81 to 94, later than a value
+  written in the feed period can still be read. Tile 0 forms them in the
+  feed period and sends them on lane 0, with the I and Q parts in alternate
+  slots. Tile 2 takes them with a ``MOV`` into the even registers of its two
+  fold PEs, and the odd registers take junk that the delta windows overwrite
+  before the folds read them. Tile 3's step-0 fold is an ``ADD`` that reads
+  them straight from the lane.
+- Tile 3's step-1 fold is split into two windows for each part. The next
+  subcarrier's step-0 deltas land in the same odd registers from tau 130,
+  and a single window would need the PEs on which the step-0 windows run.
+- Tile 4 forms the diagonal of column 3 on its own PE, from two diagonal
+  deltas, and sends it to tile 5 at tau 141 for the next pivot. It sends
+  the sums of rows z and e0 twice each and that of e1 once, so that tile 5
+  takes all three with one ``MOV`` into every other register.
+- Column z's step 0 needs no held pair, because the new row e0 is
+  (1/L00, 0). Tile 6 takes the z head into registers and forms the two
+  deltas with ``MSU`` and ``MUL`` against 1/L00 as it passes on lane 0.
+- Tile 6 folds the step-1 deltas from tile 5 as they pass, and tile 7 folds
+  the step-3 deltas as they arrive. Such a fold reads each entry twice, and
+  the even slot writes a sum with whatever the lane holds in that slot,
+  which the odd slot overwrites one cycle later. The step-2 sums go from
+  tile 6 to tile 7 between the two.
+
+Every value in a register file is written again within the 48 cycles before
+it is last read, and no lane slot carries two values that a later tile
+needs. ``map_builder.Builder.check`` holds the schedule to this: the
+schedule records every value that it writes and reads by name, and the
+check reports any read that would see another value. The image uses these
+resources, as ``mmse_map.resources`` counts them from the configuration
+words (the register counts leave out the zero constants, which only
+configuration words write):
+
+.. list-table:: Full image per tile, P = 48
    :header-rows: 1
 
    * - Tile
@@ -247,117 +299,97 @@ any read that would see another value. The image uses these resources, as
      - Register entries
      - SFU contexts
    * - 0
-     - 101
-     - 21
-     - 11
+     - 112
+     - 22
+     - 12
      - 0
    * - 1
-     - 105
-     - 22
+     - 93
+     - 23
      - 8
      - 2
    * - 2
-     - 86
-     - 19
-     - 12
+     - 61
+     - 16
+     - 22
      - 2
    * - 3
-     - 70
-     - 19
-     - 15
+     - 76
+     - 22
+     - 22
      - 2
    * - 4
-     - 43
-     - 13
-     - 12
+     - 67
+     - 19
+     - 16
      - 0
    * - 5
-     - 49
-     - 16
-     - 8
+     - 69
+     - 18
+     - 22
      - 2
    * - 6
-     - 42
-     - 9
-     - 0
+     - 50
+     - 14
+     - 14
      - 0
    * - 7
-     - 56
-     - 20
+     - 42
+     - 8
      - 14
      - 0
 
-That is 552 of the 1536 ALU slots and 139 of the 192 contexts.
+That is 570 of the 1152 ALU slots and 142 of the 192 contexts.
 
 The tag follows the data. Tile 0 loads its tag register from the feed in
 slot 4, and tile t loads its own from the eastbound link 30 t slots later in
 subcarrier time, so tile 7 holds the subcarrier's tag from slot 214 until
 after its second result word. Each output row holds x0 to x3 as the
-interface specification lays out entries: tile 7 writes the real parts to
-staging indices 0, 2, 4 and 6 and the imaginary parts a slot later to 1, 3, 5
-and 7, each x value taken twice in a group of two and halved, so that only
-the odd slots write. From tile 0's slot 0 of a subcarrier, word 0 leaves tile
-7 after 236 cycles and word 1 four cycles later. A bubble in the feed gives
-no result words, because tile 0 then loads a clear valid bit.
+interface specification lays out entries. Tile 7 writes the real parts to
+staging indices 0, 2, 4 and 6 and the imaginary parts a slot later to 1, 3,
+5 and 7, each x value taken twice in a group of two and halved, so that only
+the odd slots write. From tile 0's slot 0 of a subcarrier, word 0 leaves
+tile 7 after 242 cycles and word 1 four cycles later. A bubble in the feed
+gives no result words, because tile 0 then loads a clear valid bit.
 
 Period
 ------
 
-The kernel needs about 550 ALU slots, which fit the 768 of the array at
-P = 32 with room to spare, but the schedule above does not compress to that
-period. We looked at P = 48 first. Laid out by hand with square roots issued in
-slots 14, 64, 120 and 181, tile 6 writes the imaginary deltas of column z
-on lane 1, and every slot that its step-3 window can take puts one of them
-in a slot in which tile 7 must take a head of column z from that lane.
-Keeping those deltas in tile 6 and sending them on later removes that
-clash. A search over the timing of the four steps (square root issue,
-first head, first row) under the lane, held-pair, window and PE-slot
-limits of these tile roles then finds timings, but only with 62 to 80
-cycles between successive streams, against the 53 cycles for which a value
-can be read at that period; no timing with gaps of 60 or less exists. Every
-entry carried from one step to the next would need a copy, and tiles 6 and
-7 have no contexts left for them. The search was a scratch aid and is not
-kept in the repository.
+The kernel needs about 570 ALU slots, which fit the 768 of the array at
+P = 32 with room to spare, but the image reaches only 48. The first mapping
+ran at P = 64, and its schedule did not compress to 48. A search of its step
+timings at P = 48 found timings only with 62 to 80 cycles between
+successive streams, against the 53 cycles for which a value can be read at
+that period. The reason is the phase of the steps (run record
+kernel-map-7). A step takes at least 44 cycles and, without copies, at most
+53, so every step starts within 9 slots of the same phase of the period, and
+a tile that holds heads of two steps needs them at nearly the same slots.
 
-The reason for those gaps is the phase of the steps (run record kernel-map-7).
-At P = 48 a step takes at least 44 cycles and, without copies, at most 53, so
-every step starts within 9 slots of the same phase of the period, and a tile
-that holds heads of two steps needs them at nearly the same slots. Tiles 3 and
-4 hold two steps each and tile 6 four. Sending each head on its own shortly
-before its column's rows shortens the holdings, and with column z's step 0
-formed by ``MUL`` and its step 1 on tile 5's held pair, step timings pass our
-checks of the held pairs and lanes. The folds then bind. In the timing with
-square roots at 14, 58, 104 and 150, for example, tile 3's step-1 folds must
-start in slots 25 to 32, where the step-0 delta windows hold one PE from slot
-25 and two from slot 27, and the two folds need two PEs because their operands
-do not fit in one PE's registers.
+Four changes made room. Each head is sent on its own shortly before its
+column's rows, which shortens the holdings. Column z's step 0 is formed by
+``MSU`` and ``MUL`` against 1/L00, and its step 1 runs on tile 5's held pair.
+Every stream is sent by ``MUL`` with ``osh`` 8 from one PE, which frees the
+PEs of the pivot tiles. With these, the step timing conditions solved
+exactly have timings for every first square root slot from 14 to 20 (run
+record kernel-map-8), and the schedule above is built on one of them (run
+record kernel-map-9). While streams 1 to 3 were sent from two PEs, the same
+conditions held no timing in the searched ranges.
 
-Solved exactly (run record kernel-map-8), the same conditions with the folds
-tied to their PEs hold no timing in the searched ranges while streams 1 to 3
-are sent from two PEs, where the PEs of the pivot tiles 3 and 5 and the held
-pairs bind together. With every stream sent by ``MUL`` with ``osh`` 8 from
-one PE, as stream 0 already is, timings exist for every first square root
-slot from 14 to 20, for example square roots at
-14, 60, 105 and 151 and first rows at 73, 112, 153 and 210. Tile 3's
-step-1 folds then have tau 121 to 129. These are necessary conditions only:
-the registers that the one-PE sends need, the Gram windows and their
-transport, the contexts and the result words are not yet placed on that
-timing.
+At P = 32 more would have to change. Tile 0 needs 112 ALU slots in the
+P = 48 schedule against the 96 of that period, so part of its Gram work must
+move to other tiles, and all eight tiles are already in use. A value can be
+read for at most 37 cycles after the op that writes it issues, while a pivot
+step takes at least 44, so every entry carried from one step to the next
+needs its fold placed late in that window or a copy. Register file capacity
+is not the limit. The P = 64 schedule kept 2538 entry cycles of live values
+per subcarrier, against 6144 that the array offers per period at P = 32.
 
-At P = 32 more would have to change. Tiles 0 and 1 need 101 and 105 ALU
-slots in this schedule against 96, so part of their Gram work must move to
-other tiles, and all eight tiles are already in use. A value can be read for
-at most 37 cycles after the op that writes it issues, while a pivot step
-takes at least 44, so every entry carried from one step to the next needs
-its fold placed late in that window or a copy. Register file capacity is not
-the limit: the schedule keeps 2538 entry cycles of live values per
-subcarrier, against 6144 that the array offers per period at P = 32.
-
-We then retimed the same building blocks for P = 32, with the square roots
-issued at 14, 58, 102 and 146 (the 44-cycle chain) and each stream's rows 11
-slots after its first head, the earliest slot at which every consumer holds
-its head. We worked the slots out with a scratch script, which is not kept,
-and stopped before writing a schedule, because three counts already fail:
+We retimed the building blocks of the P = 64 schedule for P = 32, with the
+square roots issued at 14, 58, 102 and 146 (the 44-cycle chain) and each
+stream's rows 11 slots after its first head, the earliest slot at which
+every consumer holds its head. We worked the slots out with a scratch
+script, which is not kept, and stopped before writing a schedule, because
+three counts already fail:
 
 - A Gram window must lie within the first period, so its value can be read
   until tau 68 at the latest, while the first delta of step 0 is readable
@@ -374,20 +406,16 @@ and stopped before writing a schedule, because three counts already fail:
   tile.
 
 Tile 7 has no east neighbour and so no held pair, and every other tile
-already has a role. A schedule at P = 32 therefore needs a new division of
+already had a role. A schedule at P = 32 therefore needs a new division of
 the work among the tiles (column z's deltas over two tiles with held pairs,
-the Gram work of tiles 0 and 1 spread over tiles with free slots in the
-first period, and each stream's rows later against the previous one's), not
-a retiming of this one.
+the Gram work spread over tiles with free slots in the first period, and
+each stream's rows later against the previous one's), not a retiming.
 
 We then designed new divisions for P = 32 and searched their step timings
-before writing a schedule (run record kernel-map-6). Three single-operation
-forms help. ``MUL`` with ``osh`` 8 gives the scaled value exactly, so a PE
-that holds the I and Q parts of each entry in adjacent registers sends a
-stream at one value a slot. Column z's step-0 delta is two ``MUL``
-operations against 1/L00, because the new row e0 is (1/L00, 0), so it needs
-no held pair. A diagonal delta is one ``MSU`` of the held pair against
-itself, so the tile that holds the head does not need the head's row. With a
+before writing a schedule (run record kernel-map-6). The single-operation
+forms that the P = 48 schedule now uses came from that work: the one-PE
+``MUL`` send, column z's step-0 delta as two operations against 1/L00, and
+the diagonal delta as one ``MSU`` of the held pair against itself. With a
 single Gram tile, pivots in tiles 1, 2, 3 and 5, column 3's first two steps
 in tile 4, column z's steps 1 to 3 on the held pairs of tiles 5 and 6, and
 column 3's step-0 diagonal from tile 4's pair, the search finds a timing
@@ -454,10 +482,14 @@ History
        kernel-map-7's three searches had ranges that closed tile 3's fold
        window by construction.
      - Every stream sent by ``MUL`` from one PE, which gives timings for
-       every first slot from 14 to 20. The schedule on such a timing is
-       not built, and the throughput target stands open at 64 cycles.
+       every first slot from 14 to 20.
+   * - Ninth, P = 48 schedule
+     - Mapped at P = 48 and bit-exact on the timing with square roots at 14,
+       58, 104 and 151. Tile 0 needs 112 of the 96 ALU slots that P = 32
+       offers.
+     - None yet. The throughput target stands open at 48 cycles.
 
-With two ALU PEs the array has 128 contexts, fewer than the 139 that this
+With two ALU PEs the array has 128 contexts, fewer than the 142 that this
 schedule uses, so that configuration is not mapped.
 
 Model interface
