@@ -306,10 +306,9 @@ line that names the command that wrote them.
      - Period
      - What it does
    * - ``mmse``
-     - 32
-     - the model's MMSE configuration image, which so far holds the front
-       end of the kernel (the scaled first Cholesky column and
-       conj(w0)), so the rows are checked against that
+     - 48
+     - the model's MMSE configuration image, the whole kernel, whose rows
+       are checked against the fixed-point MMSE of the model
    * - ``pass``
      - 8
      - tile 7 copies eight feed lanes (H, y and the noise variance) into its

@@ -228,3 +228,23 @@ that involve the SRAMs rest on their typical-only models and are estimates.
      - 
      - 
      - no timing with two-PE stream sends; timings for every first slot with one-PE sends; no schedule built
+   * - kernel-map-9
+     - 628b781
+     - model, top bench
+     - full kernel at P = 48 on a kernel-map-8 timing, bit-exact in the model and the RTL bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 570 ALU slots, 142 contexts, P = 48; bench FIGURE 48 against 32
+   * - make-signoff-4
+     - 628b781
+     - both
+     - make signoff from a clean checkout, with the lock: GDS, sign-off, own checks, hand-off set
+     - +53.1 ps tile, +116.3 ps top, +40.9 ps flat
+     - 0
+     - +5.8 ps tile, +5.4 ps top, +9.6 ps flat (FF)
+     - 0
+     - 0 (sign-off drc, sampled windows)
+     - layouts of make-signoff-2 unchanged; throughput 48, power 4.50 and 77.7 mW; 39 minutes
