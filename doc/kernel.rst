@@ -426,6 +426,18 @@ Gram windows, folds, copies, register entries, contexts, column z's
 transport to tile 7 and the result words are not yet placed on it. The other
 divisions we tried overload a held pair or the lanes.
 
+With the building blocks of the P = 48 schedule we placed that division
+again at P = 32, four times (run record kernel-map-10). Tiles 0 to 4 and
+tile 5's column-3 work were placed and match the reference value for value
+in the array model, but every arrangement of tiles 5 to 7 came out one
+context or one register short. Every Gram value lands by tau 37 and can be
+read until 68, while the step-0 deltas land from 71, so all 14 Gram values
+that step 0 folds need a keep or a send timed to their fold, and tile 0 can
+form exactly one value beyond its own columns' work. In the closest
+arrangement, Gz3.I formed in tile 7 and passed west over two held pairs
+lets tiles 5 and 6 fit together, and tile 7 then counts about 25 contexts
+of 24. Tiles 6 and 7 and the result words were never placed at P = 32.
+
 History
 -------
 
@@ -487,10 +499,27 @@ History
      - Mapped at P = 48 and bit-exact on the timing with square roots at 14,
        58, 104 and 151. Tile 0 needs 112 of the 96 ALU slots that P = 32
        offers.
+     - Retiming for P = 32 with the new building blocks (tenth).
+   * - Tenth, P = 32 with the P = 48 building blocks
+     - Four placements of the kernel-map-6 division. Tiles 0 to 4 fit, and
+       every arrangement of tiles 5 to 7 is one context or one register
+       short, the closest by one context in tile 7.
      - None yet. The throughput target stands open at 48 cycles.
+   * - Eleventh, P = 48 with two ALU PEs
+     - Counted form by form, the kernel needs about 436 ALU slots and 88
+       contexts, within the 768 and 128 of two PEs. No step timing exists
+       in kernel-map-8's division, because tiles 3 and 5 must issue their
+       pivot's operands while both PEs run their own column's previous
+       deltas, nor in 8,764 other divisions searched.
+     - None. The two-PE configuration stays unmapped.
 
 With two ALU PEs the array has 128 contexts, fewer than the 142 that this
-schedule uses, so that configuration is not mapped.
+schedule uses. The Gram values alone need 36 of them, because every
+imaginary part and every diagonal takes two contexts of its own, and with
+the cheapest forms found the whole kernel counts about 88 before any moves
+between tiles. The step timing has no solution with two PEs in the division
+of this schedule or in the 8,764 other divisions that we searched (run
+record kernel-map-11), so that configuration is not mapped.
 
 Model interface
 ---------------

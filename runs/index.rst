@@ -248,3 +248,23 @@ that involve the SRAMs rest on their typical-only models and are estimates.
      - 0
      - 0 (sign-off drc, sampled windows)
      - layouts of make-signoff-2 unchanged; throughput 48, power 4.50 and 77.7 mW; 39 minutes
+   * - kernel-map-10
+     - 4a8f72e (image unchanged)
+     - model
+     - P = 32 with the P = 48 building blocks, four placements of the kernel-map-6 division
+     - 
+     - 
+     - 
+     - 
+     - 
+     - tiles 0 to 4 fit; tiles 5 to 7 one context or one register short, closest by one context in tile 7
+   * - kernel-map-11
+     - 60a591d (image unchanged)
+     - model
+     - bounds of the kernel's work, and the P = 48 step timing with two ALU PEs of kernel-map-8's division and 8,764 others
+     - 
+     - 
+     - 
+     - 
+     - 
+     - about 436 slots and 88 contexts needed of 768 and 128; no two-PE timing in the searched divisions; no schedule built
