@@ -76,5 +76,5 @@ schedule names with the reference's trace on 7 subcarriers.
 The target of 32 cycles stays open. At P = 32 tile 0 would need 112 of 96
 ALU slots, and the two-ALU-PE configuration, with 128 contexts, stays
 unmapped. The gate-level bench, the layout and the power figures of the
-sign-off workload were not rerun. The RTL did not change, but the power
-figures rest on the P = 64 workload's activity.
+sign-off workload were not rerun in this run. Run make-signoff-4 reran
+them on the new vectors.
