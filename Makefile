@@ -71,6 +71,7 @@ signoff: top
 	$(SIGNOFF) run signoff/phasmid_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks
 	$(MAKE) handoff
+	$(MAKE) model-timing
 
 # Hand-off views of both levels
 # The layout, netlist and abstracts come from each level's final stage, and
@@ -155,3 +156,33 @@ clock-balance:
 
 vt-share:
 	$(PYTHON) scripts/vt_share.py --max-slvt 25 tile=$(tile_results)/6_final.v top=$(top_results)/6_final.v
+
+# Timing models against their blocks
+# Every port's worst setup and hold slack from the block's netlist and
+# parasitics and from its timing model in a wrapper, per level, mode and
+# corner. The model may be at most 5 ps optimistic. The top's reset bounds
+# ignore clock latency, which the model's arcs hold, so their setup is listed
+# and not judged.
+MODEL_WORK ?= $(CHECKS)/model
+MODEL_SESSIONS = $(foreach level,tile top,$(foreach session,func-SS func-FF shift-SS shift-FF,$(level)-$(session)))
+model_libs = $(call flat_libs,$(1)) $(if $(filter top,$(2)),$(call views_dir,tile)/phasmid_tile_$(if $(filter SS,$(1)),ss,ff).lib)
+
+.PHONY: model-timing
+model-timing: $(addprefix model-timing-,$(MODEL_SESSIONS))
+model-timing-%:
+	mkdir -p $(MODEL_WORK)
+	set -e; \
+	mode=$(word 2,$(subst -, ,$*)); corner=$(word 3,$(subst -, ,$*)); \
+	design=$(call design_name,$(word 1,$(subst -, ,$*))); \
+	results=$(call results,$(word 1,$(subst -, ,$*))); \
+	for side in block model; do \
+		MODEL_SIDE=$$side MODEL_DESIGN=$$design MODEL_NETLIST=$$results/6_final.v MODEL_SPEF=$$results/6_final.spef \
+		MODEL_SDC=constraints/$$design.sdc SIGNOFF_MODE=$$mode MODEL_CORNER=$$corner \
+		MODEL_LIBS="$(call model_libs,$(word 3,$(subst -, ,$*)),$(word 1,$(subst -, ,$*)))" \
+		MODEL_LIB=$(call views_dir,$(word 1,$(subst -, ,$*)))/$${design}_$$(echo $$corner | tr A-Z a-z).lib \
+		MODEL_REFERENCE=$(MODEL_WORK)/$*/block/ports.tsv MODEL_TOLERANCE=5 MODEL_LATENCY_FREE="$(if $(filter top,$(word 1,$(subst -, ,$*))),rst_n presetn)" \
+		MODEL_OUT=$(MODEL_WORK)/$*/$$side \
+		$(FLAT_TIMER) scripts/model_timing.tcl > $(MODEL_WORK)/$*-$$side.log 2>&1 \
+			|| { grep -E '^(FAIL|Error)' $(MODEL_WORK)/$*-$$side.log; exit 1; }; \
+	done
+	grep -E '^(CHECK|FIGURE)' $(MODEL_WORK)/$*-model.log

@@ -137,6 +137,15 @@ because the block checks no hold on them. The SRAMs have
 typical-only timing views in the kit, so every path that starts or ends at
 an SRAM, in the block and in its models, is an estimate.
 
+The models are written without derates, so the chip applies its own cell
+derates to their arcs as to any cell. Read that way, each model's port
+slacks match its block's within 5.4 ps in both modes at SS and FF (run
+model-timing-1, ``make model-timing``). The reset bounds are the exception:
+they ignore clock latency, which the model's setup arcs hold, so a chip
+run reads up to 152 ps (``rst_n``) and 79 ps (``presetn``) more slack there
+than the block has. The block's own bound leaves 1023 ps and 1109 ps at SS,
+and the chip's wire to those pins must fit within that.
+
 Supply and power
 ----------------
 

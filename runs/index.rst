@@ -268,3 +268,13 @@ that involve the SRAMs rest on their typical-only models and are estimates.
      - 
      - 
      - about 436 slots and 88 contexts needed of 768 and 128; no two-PE timing in the searched divisions; no schedule built
+   * - model-timing-1
+     - 628b781 layouts, script of this record's commit
+     - both
+     - timing models of both levels read back against their netlists, func and shift at SS and FF
+     - 
+     - 
+     - 
+     - 
+     - 
+     - every port within 5.4 ps, model at most 4.6 ps optimistic; the top's two reset bounds listed, not judged
