@@ -390,7 +390,7 @@ def kernel_cases(rng, count):
 
 def test_kernel_image_is_bit_exact():
     image = mmse_map.build_image(3)
-    assert image.period == 48
+    assert image.period == 32
     cases = kernel_cases(np.random.default_rng(3), 40)
     out, result = mmse_map.run(image, cases)
     assert result.tile_err == [0] * 8
@@ -417,26 +417,27 @@ def test_kernel_placement_reads_what_it_expects():
 
 def test_placement_check_finds_a_late_read():
     b = mmse_map.builder()
-    # tile 2 folds D0:21 at tau 82; read it a period and more after it was written
+    # tile 2 folds D0:21 at tau 73; read it a period and more after it was written
     index = next(i for i, r in enumerate(b.reads) if r.name == "D0:21.I" and r.place[1] == 2)
     read = b.reads[index]
-    b.reads[index] = read._replace(tau=read.tau + 48)
+    b.reads[index] = read._replace(tau=read.tau + 32)
     assert any("D0:21.I" in e for e in b.check())
     # and a lane value read in a slot where a tile in between writes another
+    # (tiles 5 and 6 take l1:3.Q from tile 2 on lane 1 at tau 97)
     b = mmse_map.builder()
-    b.lane_writes.append((2, 1, 65 + 48, "stray"))
-    assert any("tile 2 writes stray" in e for e in b.check())
+    b.lane_writes.append((3, 1, 65 + 32, "stray"))
+    assert any("tile 3 writes stray" in e for e in b.check())
 
 
-KERNEL_SLOTS = 570
-KERNEL_CONTEXTS = 142
+KERNEL_SLOTS = 582
+KERNEL_CONTEXTS = 169
 
 
 def test_kernel_image_resources():
     usage = mmse_map.resources(mmse_map.build_image(3))
     assert all(not u.clashes for u in usage.values())
-    assert all(u.slots <= 3 * 48 and u.contexts <= 24 for u in usage.values())
-    assert [usage[t].sfu_contexts for t in range(8)] == [0, 2, 2, 2, 0, 2, 0, 0]
+    assert all(u.slots <= 3 * 32 and u.contexts <= 24 for u in usage.values())
+    assert [usage[t].sfu_contexts for t in range(8)] == [0, 2, 2, 2, 0, 1, 2, 2]
     assert sum(u.slots for u in usage.values()) == KERNEL_SLOTS
     assert sum(u.contexts for u in usage.values()) == KERNEL_CONTEXTS
 

@@ -237,7 +237,8 @@ class Kernel:
             for slot in range(self.period):
                 lanes = subcarrier.feed_lanes(self.feed_table[slot])
                 feed.append((1, index % 256, lanes))
-        result = array.run(words, feed, len(feed) + 4 * self.period + 64)
+        # long enough for result words up to eight periods after the feed
+        result = array.run(words, feed, len(feed) + 8 * self.period + 64)
 
         # a word belongs to the latest subcarrier of its tag fed before it
         first_fed = start_cycle + 1
