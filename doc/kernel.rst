@@ -4,9 +4,9 @@ Phasmid-CGRA MMSE kernel
 The array equalizes each subcarrier with a 4-layer MMSE solve,
 x = (H^H H + sigma^2 I)^-1 H^H y, built on a Cholesky factorization. The
 configuration image runs the whole kernel with three ALU PEs per tile at a
-period of 48 cycles, so the array takes one subcarrier every 48 cycles. The
-plan's 32 cycles is not reached, and the section Period says what stands in
-the way. The reference model defines the arithmetic bit for bit, and the array
+period of 32 cycles, so the array takes one subcarrier every 32 cycles, as
+the specification asks. The section Period tells how the schedule got
+there. The reference model defines the arithmetic bit for bit, and the array
 model and the RTL testbench match it on every subcarrier they run.
 
 Algorithm
@@ -163,6 +163,17 @@ two folds write the real and imaginary sums into alternate registers of the
 sender. A new row's delta is paired with a register that holds a zero
 constant.
 
+Two more places hold a value without a register. A tile whose SFU has no
+pivot to take can use it as a keep: an op writes SFU operand A, and a
+``POLY`` with identity coefficients (for segment s, c0 = 4096 s with s taken
+as a signed 4-bit number, c1 = 4096, c2 = 0) copies A exactly into the
+result register R, which all three PEs read until the next SFU result. A
+value written into A in the feed period and copied at tau 68 can so be read
+until about tau 100 with no ALU op at all. The image loads these
+coefficients into every tile with ``COEF`` words. The result staging lanes
+hold their values too, so the imaginary step-3 fold of tile 7 writes x.Q
+straight into them.
+
 The tiles have these roles:
 
 .. list-table::
@@ -171,8 +182,10 @@ The tiles have these roles:
    * - Tile
      - Role
    * - 0
-     - Gram values of columns 1 and 2 for tiles 2 and 3, sent on lane 0 in
-       the slots in which those tiles take them
+     - Gram values for other tiles: column 1's rows 2, 3 and z for tile 2,
+       on lane 0 at tau 57 to 62 when tile 2 takes them; Gz0 for
+       tile 1 on lane 1; Gz3.Q for tile 5, kept once and on lane 0 at tau
+       106
    * - 1
      - column 0: its Gram values, pivot 0 and stream 0
    * - 2
@@ -181,116 +194,112 @@ The tiles have these roles:
      - column 2: steps 0 and 1, pivot 2 and stream 2; holds column 1's head
        for tile 2
    * - 4
-     - column 3, steps 0 and 1, with its own Gram values; sends the sums and
-       the next pivot's diagonal entry to tile 5; holds column 2's heads for
-       tile 3
+     - column 2's Gram values for tile 3, kept once and sent west onto its
+       pair; row e0's step-0 delta of column 2; column z's step-2 deltas,
+       sent east; holds column 2's heads for tile 3
    * - 5
-     - column 3, step 2, pivot 3 and stream 3; column z, step 1, sent east
-       on both lanes; holds column 3's heads for tile 4
+     - column 3, steps 0 and 1, with its own Gram values (Gz3.I kept in the
+       SFU); sends the step-1 sums and the next pivot's diagonal entry to
+       tile 6; holds column z's step-2 head for tile 4
    * - 6
-     - column z: step 0, the step-1 fold, step 2 with its sums sent to
-       tile 7, and the step-3 deltas; holds column z's step-1 head and column 3's step-2 head
-       for tile 5
+     - pivot 3, column 3's step 2 and stream 3; column z's step-1 and
+       step-3 deltas; holds column 3's heads for tile 5
    * - 7
-     - column z: the step-3 fold and the result words; holds column z's
-       step-2 and step-3 heads for tile 6
+     - column z: step 0 (kept in the SFU), the folds of steps 1 to 3 and the
+       result words; holds column z's step-1 and step-3 heads and column
+       3's step-2 head for tile 6
 
 The pivot chain sets the timing. The next pivot needs the head of its
 column, which leaves the pivot tile seven slots after the reciprocal, so a
-step takes at least 44 cycles. At P = 48 a value can be read for at most 53
-cycles after the op that writes it issues, so every step starts at nearly
-the same phase of the period, and the slots below are those of an exact
-solution of the step timing conditions (run record kernel-map-8). In
+step takes at least 43 cycles, while at P = 32 a value can be read for at
+most 37 cycles after the op that writes it issues. Every entry carried from
+one step to the next therefore needs its fold placed late in that window or
+a copy, and the slots below were chosen so that most folds land late
+enough (run records kernel-map-6, kernel-map-10 and kernel-map-13). In
 subcarrier time (tile-local slots counted from the subcarrier's first feed
 slot):
 
-.. list-table:: Stream timing, P = 48
+.. list-table:: Stream timing, P = 32
    :header-rows: 1
 
    * - Step
      - Pivot tile
      - Square root issued
-     - First head (lane)
+     - First head on lane 1
      - First row on lane 0
    * - 0
      - 1
      - 14
-     - 51 (1)
-     - 73
+     - 50
+     - 64
    * - 1
      - 2
-     - 58
-     - 97 (0)
-     - 112
+     - 57
+     - 94
+     - 109
    * - 2
      - 3
-     - 104
-     - 142 (0)
-     - 151
+     - 105
+     - 142
+     - 156
    * - 3
-     - 5
+     - 6
      - 151
+     - 187
      - none
-     - 210
-
-The heads that the captures take reach the lanes at these slots:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Step
-     - Column, slot and lane
-   * - 0
-     - 1 at 61 (0), 2 at 65 (1), 3 at 67 (1), z at 71 (1)
-   * - 1
-     - 2 at 97 (0, the first head), 3 at 102 (1), z at 106 (1)
-   * - 2
-     - 3 at 142 (0, the first head), z at 144 (1)
-   * - 3
-     - z at 199 (1)
 
 The rows of stream k are, in order, rows k+2 to 3, z and e_0 to e_k for
-k = 0 to 2, and e_0 to e_3 for step 3. Each column updates a contiguous run
-of them, so one window of each part covers a column's whole step. The feed
-table repeats rows 0 to 3 (ft[s] = s mod 4), so a Gram window of 8 slots
-that starts on a multiple of 4 with index step 3 walks rows 0 to 3 on the I
-lanes and then on the Q lanes.
+k = 0 to 2. Stream 3's rows e0 to e3 never leave tile 6, whose sender
+holds them for the column z step-3 windows of its own PEs. Each column
+updates a contiguous run of rows, so one window of each part covers a
+column's whole step. The feed table repeats rows 0 to 3 (ft[s] = s mod 4),
+so a Gram window of 8 slots that starts on a multiple of 4 with index step
+3 walks rows 0 to 3 on the I lanes and then on the Q lanes.
 
-Some placements need a word of explanation:
+Every Gram value is formed in tau 0 to 37, but step 0's deltas land from
+tau 71, later than such a value can be read. The 14 Gram values that step 0
+folds therefore reach their folds in one of these ways:
 
-- Tiles 2 and 3 use their Gram values at tau 81 to 94, later than a value
-  written in the feed period can still be read. Tile 0 forms them in the
-  feed period and sends them on lane 0, with the I and Q parts in alternate
-  slots. Tile 2 takes them with a ``MOV`` into the even registers of its two
-  fold PEs, and the odd registers take junk that the delta windows overwrite
-  before the folds read them. Tile 3's step-0 fold is an ``ADD`` that reads
-  them straight from the lane.
-- Tile 3's step-1 fold is split into two windows for each part. The next
-  subcarrier's step-0 deltas land in the same odd registers from tau 130,
-  and a single window would need the PEs on which the step-0 windows run.
-- Tile 4 forms the diagonal of column 3 on its own PE, from two diagonal
-  deltas, and sends it to tile 5 at tau 141 for the next pivot. It sends
-  the sums of rows z and e0 twice each and that of e1 once, so that tile 5
-  takes all three with one ``MOV`` into every other register.
-- Column z's step 0 needs no held pair, because the new row e0 is
-  (1/L00, 0). Tile 6 takes the z head into registers and forms the two
-  deltas with ``MSU`` and ``MUL`` against 1/L00 as it passes on lane 0.
-- Tile 6 folds the step-1 deltas from tile 5 as they pass, and tile 7 folds
-  the step-3 deltas as they arrive. Such a fold reads each entry twice, and
-  the even slot writes a sum with whatever the lane holds in that slot,
-  which the odd slot overwrites one cycle later. The step-2 sums go from
-  tile 6 to tile 7 between the two.
+- Tile 0 forms column 1's values as late as the feed allows, and they pass
+  on lane 0 at tau 57 to 62, when tile 2 takes them into the even registers
+  of its fold PEs.
+- Tile 4 forms column 2's values, keeps them once and sends them west at
+  tau 77 onto tile 3's held pair, from which tile 3's step-0 folds read them
+  at tau 85 to 87.
+- Tile 5 forms G33 and folds it with the square of the passing head at tau
+  67. Gz3.I goes into tile 5's SFU and is read from R at tau 97. Gz3.Q is
+  formed and kept in tile 0 and reaches tile 5's fold on lane 0 at tau
+  106.
 
-Every value in a register file is written again within the 48 cycles before
+Some other placements need a word of explanation:
+
+- Tile 4's step-2 deltas of column z pass on lane 0 in the slot in which
+  l0:z.Q passes a period earlier, so tile 5 takes row z of stream 0 from the
+  heads on lane 1 into registers and its step-0 windows read it there.
+- Tile 6 keeps column z's step-1 deltas in free entries and sends them to
+  tile 7 at tau 122 to 126, so that tile 7's step-1 sums can still be read
+  when the step-2 deltas pass at tau 164 to 168.
+- Tile 7 forms column z's step 0 as two single products against 1/L00 and
+  keeps both parts in its SFU, one after the other, until the step-1 folds
+  at tau 128 and 131. Its step-2 folds are ``ADD`` windows over the passing
+  deltas. The imaginary one starts a slot early and writes junk that the
+  next slot replaces, so that it steps through every second entry. The real
+  one cannot, because D1:e1z.I lands in the same register file in that
+  cycle, so it reads K1 and D1 two entries apart in four slots. The step-2
+  sums must live past one period, and each is copied once into the file of
+  its step-3 fold.
+
+Every value in a register file is written again within the 32 cycles before
 it is last read, and no lane slot carries two values that a later tile
 needs. ``map_builder.Builder.check`` holds the schedule to this: the
-schedule records every value that it writes and reads by name, and the
-check reports any read that would see another value. The image uses these
-resources, as ``mmse_map.resources`` counts them from the configuration
-words (the register counts leave out the zero constants, which only
-configuration words write):
+schedule records every value that it writes and reads by name (the SFU's A
+and R and the staging lanes included), and the check reports any read that
+would see another value. The image uses these resources, as
+``mmse_map.resources`` counts them from the configuration words (the
+register counts leave out the zero constants, which only configuration
+words write):
 
-.. list-table:: Full image per tile, P = 48
+.. list-table:: Full image per tile, P = 32
    :header-rows: 1
 
    * - Tile
@@ -299,144 +308,99 @@ configuration words write):
      - Register entries
      - SFU contexts
    * - 0
-     - 112
-     - 22
-     - 12
+     - 82
+     - 19
+     - 10
      - 0
    * - 1
-     - 93
-     - 23
-     - 8
+     - 83
+     - 19
+     - 15
      - 2
    * - 2
-     - 61
-     - 16
+     - 76
+     - 17
      - 22
      - 2
    * - 3
-     - 76
+     - 74
      - 22
      - 22
      - 2
    * - 4
-     - 67
-     - 19
+     - 74
+     - 24
      - 16
      - 0
    * - 5
-     - 69
-     - 18
+     - 60
+     - 22
+     - 21
+     - 1
+   * - 6
+     - 80
+     - 23
      - 22
      - 2
-   * - 6
-     - 50
-     - 14
-     - 14
-     - 0
    * - 7
-     - 42
-     - 8
-     - 14
-     - 0
+     - 53
+     - 23
+     - 20
+     - 2
 
-That is 570 of the 1152 ALU slots and 142 of the 192 contexts.
+That is 582 of the 768 ALU slots and 169 of the 192 contexts. Tile 4 uses
+all 24 of its contexts, and tiles 6 and 7 all but one.
 
 The tag follows the data. Tile 0 loads its tag register from the feed in
 slot 4, and tile t loads its own from the eastbound link 30 t slots later in
-subcarrier time, so tile 7 holds the subcarrier's tag from slot 214 until
-after its second result word. Each output row holds x0 to x3 as the
-interface specification lays out entries. Tile 7 writes the real parts to
-staging indices 0, 2, 4 and 6 and the imaginary parts a slot later to 1, 3,
-5 and 7, each x value taken twice in a group of two and halved, so that only
-the odd slots write. From tile 0's slot 0 of a subcarrier, word 0 leaves
-tile 7 after 242 cycles and word 1 four cycles later. A bubble in the feed
-gives no result words, because tile 0 then loads a clear valid bit.
+subcarrier time, so tile 7 holds the subcarrier's tag from tau 215 to 246.
+Each output row holds x0 to x3 as the interface specification lays out
+entries. The step-3 folds of tile 7 run from tau 201 (real parts, into
+registers) and 209 (imaginary parts, straight into staging indices 1 to
+5).
+A ``MAC`` in groups of two, each x.I taken twice and halved, writes the real
+parts of x0 to x2 into staging indices 0, 2 and 4 (word bit and lane) in
+the odd slots 209 to 213, which also replaces the junk that the imaginary fold leaves in its even
+slots. Two single moves at tau 214 write x3. Lane 3 is written exactly once
+per word, last: x1.Q at tau 211 stages word 0 and x3.Q at tau 214 stages
+word 1. From tile 0's slot 0 of a subcarrier, word 0 leaves tile 7 after 225
+cycles and word 1 three cycles later. A bubble in the feed gives no result
+words, because tile 0 then loads a clear valid bit.
 
 Period
 ------
 
-The kernel needs about 570 ALU slots, which fit the 768 of the array at
-P = 32 with room to spare, but the image reaches only 48. The first mapping
-ran at P = 64, and its schedule did not compress to 48. A search of its step
-timings at P = 48 found timings only with 62 to 80 cycles between
-successive streams, against the 53 cycles for which a value can be read at
-that period. The reason is the phase of the steps (run record
-kernel-map-7). A step takes at least 44 cycles and, without copies, at most
-53, so every step starts within 9 slots of the same phase of the period, and
-a tile that holds heads of two steps needs them at nearly the same slots.
+The kernel needs about 580 ALU slots, which fit the 768 of the array at
+P = 32 with room to spare. Slots were never the limit. What made 32 hard
+is the length of a pivot step against the life of a value. A step takes at
+least 43 cycles from one square root to the next, while a value can be
+read for at most 37 cycles after the op that writes it issues. Every entry
+carried from one step to the next therefore needs its fold late in that
+window or a copy, and so do the 14 Gram values that step 0 folds, which
+are formed in the feed period and wanted from tau 71. Each copy costs a
+slot, usually a context and a register, and the tiles near the end of the
+chain carry the most of them.
 
-Four changes made room. Each head is sent on its own shortly before its
-column's rows, which shortens the holdings. Column z's step 0 is formed by
-``MSU`` and ``MUL`` against 1/L00, and its step 1 runs on tile 5's held pair.
-Every stream is sent by ``MUL`` with ``osh`` 8 from one PE, which frees the
-PEs of the pivot tiles. With these, the step timing conditions solved
-exactly have timings for every first square root slot from 14 to 20 (run
-record kernel-map-8), and the schedule above is built on one of them (run
-record kernel-map-9). While streams 1 to 3 were sent from two PEs, the same
-conditions held no timing in the searched ranges.
+The first mapping ran at P = 64 and did not compress. A retiming for 32
+failed on three counts (the Gram values' life, four operations for three
+PEs in every pivot tile, and column z's held pair wanted by two steps), so
+the work needed a new division among the tiles (run record kernel-map-6).
+The single-operation forms found then (the one-PE ``MUL`` send, column z's
+step-0 delta against 1/L00, the diagonal delta from the held pair) and the
+step timing solved exactly at P = 48 gave the P = 48 image (kernel-map-8
+and kernel-map-9). With those building blocks, four placements of the
+kernel-map-6 division at P = 32 fitted tiles 0 to 4 and came out one
+context or one register short in tiles 5 to 7 (kernel-map-10).
 
-At P = 32 more would have to change. Tile 0 needs 112 ALU slots in the
-P = 48 schedule against the 96 of that period, so part of its Gram work must
-move to other tiles, and all eight tiles are already in use. A value can be
-read for at most 37 cycles after the op that writes it issues, while a pivot
-step takes at least 44, so every entry carried from one step to the next
-needs its fold placed late in that window or a copy. Register file capacity
-is not the limit. The P = 64 schedule kept 2538 entry cycles of live values
-per subcarrier, against 6144 that the array offers per period at P = 32.
-
-We retimed the building blocks of the P = 64 schedule for P = 32, with the
-square roots issued at 14, 58, 102 and 146 (the 44-cycle chain) and each
-stream's rows 11 slots after its first head, the earliest slot at which
-every consumer holds its head. We worked the slots out with a scratch
-script, which is not kept, and stopped before writing a schedule, because
-three counts already fail:
-
-- A Gram window must lie within the first period, so its value can be read
-  until tau 68 at the latest, while the first delta of step 0 is readable
-  from tau 69. Each of the 14 Gram values that step 0 folds in needs a copy.
-- In the pivot tile of step b, the two delta windows of stream b - 1 and the
-  I and Q parts of stream b's rows all issue in the slots 10 and 11 after
-  that step's square root, which is four operations for three PEs in every
-  pivot tile. Sending each stream's rows a few slots later than the one
-  before separates them, but it delays every delta.
-- Tile 6 holds column z's heads for 5, 7, 9 and 9 slots in the four steps,
-  from the capture's arrival to the end of the window. The first three steps
-  leave free only the slots 6 to 10, 18 to 20 and 30 to 0, and the last
-  step needs 9 in a row, so column z's deltas need the held pair of a second
-  tile.
-
-Tile 7 has no east neighbour and so no held pair, and every other tile
-already had a role. A schedule at P = 32 therefore needs a new division of
-the work among the tiles (column z's deltas over two tiles with held pairs,
-the Gram work spread over tiles with free slots in the first period, and
-each stream's rows later against the previous one's), not a retiming.
-
-We then designed new divisions for P = 32 and searched their step timings
-before writing a schedule (run record kernel-map-6). The single-operation
-forms that the P = 48 schedule now uses came from that work: the one-PE
-``MUL`` send, column z's step-0 delta as two operations against 1/L00, and
-the diagonal delta as one ``MSU`` of the held pair against itself. With a
-single Gram tile, pivots in tiles 1, 2, 3 and 5, column 3's first two steps
-in tile 4, column z's steps 1 to 3 on the held pairs of tiles 5 and 6, and
-column 3's step-0 diagonal from tile 4's pair, the search finds a timing
-that keeps every held pair free of overlaps, every tile's fixed-slot
-operations within three PEs and both eastbound lanes clear. Its square roots
-issue at 14, 57, 105 and 151. It is a candidate, not a schedule, because the
-Gram windows, folds, copies, register entries, contexts, column z's
-transport to tile 7 and the result words are not yet placed on it. The other
-divisions we tried overload a held pair or the lanes.
-
-With the building blocks of the P = 48 schedule we placed that division
-again at P = 32, four times (run record kernel-map-10). Tiles 0 to 4 and
-tile 5's column-3 work were placed and match the reference value for value
-in the array model, but every arrangement of tiles 5 to 7 came out one
-context or one register short. Every Gram value lands by tau 37 and can be
-read until 68, while the step-0 deltas land from 71, so all 14 Gram values
-that step 0 folds need a keep or a send timed to their fold, and tile 0 can
-form exactly one value beyond its own columns' work. In the closest
-arrangement, Gz3.I formed in tile 7 and passed west over two held pairs
-lets tiles 5 and 6 fit together, and tile 7 then counts about 25 contexts
-of 24. Tiles 6 and 7 and the result words were never placed at P = 32.
+Two changes closed the gap. The SFUs of tiles 5 and 7 keep values
+(section Mapping), which took Gz3.I and column z's step 0 off the register
+files and the lanes and let tiles 5 and 6 fit with column 3's first two
+steps in tile 5 and pivot 3 in tile 6 (kernel-map-12). Tile 7 then still
+ran out of register entries in two placements, until its imaginary step-3
+fold wrote x.Q straight into the result staging lanes and its real step-2
+fold took a form without a junk write, which freed the one register file
+write port that bound (kernel-map-13). The square roots issue at 14, 57,
+105 and 151, the timing of kernel-map-10.
 
 History
 -------
@@ -504,7 +468,7 @@ History
      - Four placements of the kernel-map-6 division. Tiles 0 to 4 fit, and
        every arrangement of tiles 5 to 7 is one context or one register
        short, the closest by one context in tile 7.
-     - None yet. The throughput target stands open at 48 cycles.
+     - The SFU as a keep register (twelfth).
    * - Eleventh, P = 48 with two ALU PEs
      - Counted form by form, the kernel needs about 436 ALU slots and 88
        contexts, within the 768 and 128 of two PEs. No step timing exists
@@ -512,13 +476,23 @@ History
        pivot's operands while both PEs run their own column's previous
        deltas, nor in 8,764 other divisions searched.
      - None. The two-PE configuration stays unmapped.
+   * - Twelfth, P = 32 with SFU keeps
+     - Gz3.I and column z's step 0 kept in SFUs, tiles 0 to 6 placed and
+       bit-exact. Tile 7's register files overflow in two placements, by 4
+       entry-slots at best.
+     - Staging lanes as the home of x.Q (thirteenth).
+   * - Thirteenth, P = 32 schedule
+     - Mapped at P = 32 and bit-exact, latency 225. One register file
+       write port in tile 7 bound until the real step-2 fold lost its junk
+       write.
+     - None needed for throughput.
 
-With two ALU PEs the array has 128 contexts, fewer than the 142 that this
+With two ALU PEs the array has 128 contexts, fewer than the 169 that this
 schedule uses. The Gram values alone need 36 of them, because every
 imaginary part and every diagonal takes two contexts of its own, and with
 the cheapest forms found the whole kernel counts about 88 before any moves
 between tiles. The step timing has no solution with two PEs in the division
-of this schedule or in the 8,764 other divisions that we searched (run
+of the P = 48 schedule or in the 8,764 other divisions that we searched (run
 record kernel-map-11), so that configuration is not mapped.
 
 Model interface
@@ -541,9 +515,10 @@ Model interface
      - x in Q3.13, bit-exact with the arithmetic above; ``trace`` collects
        every intermediate value by name
    * - ``mmse_map.resources(image)``
-     - per tile, the ALU slots and contexts, SFU contexts and busy slots,
-       register entries and link lanes written, and any clash of issue slots,
-       write ports or the divide unit
+     - per tile, the ALU slots and contexts, SFU contexts, busy slots,
+       ``POLY`` issues and results, register entries and link lanes
+       written, and any clash of issue slots, write ports, the divide unit
+       or two SFU results in one slot
    * - ``phasmid_array.Array(alu_pes).run(config, feed, cycles)``
      - result words on tile 7's ``res_out`` and the error bits
 
@@ -554,6 +529,8 @@ cases, a result-bus collision, the kernel image bit for bit against the
 reference on 45 subcarriers (including inputs beyond the headroom, a zero
 pivot, a zero channel and feed bubbles) with its latency and period, the
 placement check on the image and on a late read and a stray lane write, the
-resource counts with two deliberate clashes, the three single-operation
+resource counts with four deliberate clashes (ALU issue, divide unit, SFU
+issue and SFU result), the identity ``POLY`` over every input, the three
+single-operation
 forms above against the reference on edge and random values, and the
 floating-point bound above.

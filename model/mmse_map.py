@@ -33,10 +33,11 @@ Image = namedtuple("Image", "alu_pes period words start_word feed_table latency 
 
 PERIOD = 32
 
-# Pivot chain of step k: square root issue, first head and first row on the lanes
+# Pivot chain of step k: square root issue, first head and first row on the
+# lanes; stream 3's rows stay in tile 6
 SQRT = [14, 57, 105, 151]
-HEADS = [50, 94, 142, 188]
-ROWS = [64, 109, 156, 202]
+HEADS = [50, 94, 142, 187]
+ROWS = [64, 109, 156]
 
 GRAM_PSH = 2
 GRAM_OSH = 15
@@ -908,6 +909,7 @@ def resources(image):
         busy = set()
         results = {}
         polys = 0
+        sfu_issue = set()
         for (t, index), word in sorted(sfu.items()):
             ctx = ops.SfuContext.decode(word)
             if t != tile or not ctx.en:
@@ -915,6 +917,9 @@ def resources(image):
             sfu_contexts += 1
             for off in range(min(ctx.len_m1 + 1, period - ctx.start)):
                 slot = ctx.start + off
+                if slot in sfu_issue:
+                    clashes.append(f"SFU issues two contexts in slot {slot}")
+                sfu_issue.add(slot)
                 if ctx.op in (ops.SFU_DIV, ops.SFU_SQRT):
                     span = {(slot + k) % period for k in range(12)}
                     if span & busy:

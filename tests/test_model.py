@@ -442,6 +442,11 @@ def test_kernel_image_resources():
     assert sum(u.contexts for u in usage.values()) == KERNEL_CONTEXTS
 
 
+def test_identity_poly_keeps_every_value():
+    coef = mmse_map.identity_coefficients()
+    assert all(ops.sfu_poly(a, coef) == a for a in range(-32768, 32768))
+
+
 def test_resource_check_finds_clashes():
     image = mmse_map.build_image(3)
     # a second window on tile 1 PE 2 over slots 0 and 1, where the first pivot's Gram runs
@@ -454,6 +459,14 @@ def test_resource_check_finds_clashes():
     words = image.words + [ops.cfg_sfu_ctx(1, 2, SfuContext(start=20, op=ops.SFU_SQRT))]
     clashes = mmse_map.resources(image._replace(words=words))[1].clashes
     assert any(c.startswith("divide unit busy") for c in clashes)
+    # a POLY on tile 6 whose result lands with the reciprocal, and a second
+    # SFU context in the slot of tile 7's first keep
+    words = image.words + [ops.cfg_sfu_ctx(6, 3, SfuContext(start=15, op=ops.SFU_POLY))]
+    clashes = mmse_map.resources(image._replace(words=words))[6].clashes
+    assert "two SFU results land in slot 20" in clashes
+    words = image.words + [ops.cfg_sfu_ctx(7, 5, SfuContext(start=31, op=ops.SFU_POLY))]
+    clashes = mmse_map.resources(image._replace(words=words))[7].clashes
+    assert "SFU issues two contexts in slot 31" in clashes
 
 
 def test_kernel_bubbles_write_nothing():
