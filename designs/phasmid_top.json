@@ -102,7 +102,7 @@
   },
   "goal": {
     "figure": "bench_cycles_per_subcarrier",
-    "claimed": 64
+    "claimed": 32
   },
   "lineage": {
     "kind": "own",

@@ -5,17 +5,14 @@ Phasmid-CGRA integration notes
 places 16 times beside the channel estimator and the demapper, both to its
 south. It contains eight copies of the hard tile ``phasmid_tile``, which the
 block's GDS and netlist already hold, so the chip sees only
-``phasmid_top``. The figures here come from run make-signoff-4, whose
-layouts and timing repeat those of make-signoff-2 and make-signoff-3
+``phasmid_top``. The figures here come from run make-signoff-5, whose
+layouts and timing repeat those of make-signoff-2 to make-signoff-4
 exactly, unless a line says otherwise.
 
-The block is not signed off. Every check of the sign-off command passes at
-both levels except the top's throughput goal: the configuration image
-equalizes one subcarrier every 48 cycles against the 32 that the
-specification asks for (kernel mapping document, section Period). The
-chip's subcarrier budget must allow 48 cycles per subcarrier and array
-until a faster image exists. A new image is loaded over APB and changes no
-hardware or view.
+Both levels are signed off: every check of the sign-off command passes,
+and the configuration image equalizes one subcarrier every 32 cycles per
+array, as the specification asks (kernel mapping document). The image is
+loaded over APB, so a later image changes no hardware or view.
 
 Hand-off set
 ------------
@@ -150,10 +147,10 @@ Supply and power
 ----------------
 
 The specification's 3% static drop per rail is shared out as 2.5% for the
-top and 0.5% for each tile. The block measured 1.28% and 0.24%, with the
+top and 0.5% for each tile. The block measured 1.28% and 0.23%, with the
 specification's SRAM estimates of 3 mW per 256x128 and 2 mW per 256x64
-macro. With the sign-off workload (the full kernel at P = 48) the block
-draws 77.7 mW with its tiles, and the tile's own sign-off gives 4.50 mW a
+macro. With the sign-off workload (the full kernel at P = 32) the block
+draws 75.2 mW with its tiles, and the tile's own sign-off gives 4.25 mW a
 tile. The chip's own drop up to the M9 pins is outside this share.
 
 Resets and bring-up

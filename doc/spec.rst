@@ -737,7 +737,7 @@ late derate (280 ps trunk, 260 ps tile, 25 ps in hand), 595 ps after it,
 clock pins. The tile's link hold budget covers that pin imbalance plus the
 derate of the neighbour's tree and of the trunk the two tiles do not share,
 71 ps in all. ``pclk`` has its own tree at the west end. The measured
-figures are in the README and run make-signoff-4.
+figures are in the README and run make-signoff-5.
 
 Sizing and freeze
 -----------------
@@ -748,5 +748,4 @@ tile-place-1). The RTL was frozen at commit cf967e7, the RTL that the first
 sign-off of both levels judged, and has changed once since, at d705005, to
 add ``MACN`` and ``MSUN``, which the kernel mapping needed. The kernel
 mapping document describes the configuration image: the whole kernel at
-P = 48, one subcarrier every 48 cycles, against the 32 that the plan asks
-of three ALU PEs.
+P = 32, one subcarrier every 32 cycles, as the plan asks of three ALU PEs.

@@ -306,9 +306,10 @@ line that names the command that wrote them.
      - Period
      - What it does
    * - ``mmse``
-     - 48
-     - the model's MMSE configuration image, the whole kernel, whose rows
-       are checked against the fixed-point MMSE of the model
+     - 32
+     - the model's MMSE configuration image, the whole kernel with identity
+       ``POLY`` keeps in three SFUs, whose rows are checked against the
+       fixed-point MMSE of the model
    * - ``pass``
      - 8
      - tile 7 copies eight feed lanes (H, y and the noise variance) into its

@@ -268,6 +268,26 @@ that involve the SRAMs rest on their typical-only models and are estimates.
      - 
      - 
      - about 436 slots and 88 contexts needed of 768 and 128; no two-PE timing in the searched divisions; no schedule built
+   * - kernel-map-12
+     - db99258 (partials not kept)
+     - model
+     - P = 32 with SFU keeps, two placements of arrangement B
+     - 
+     - 
+     - 
+     - 
+     - 
+     - tiles 0 to 6 placed and bit-exact; tile 7's register files short, by 4 entry-slots at best
+   * - kernel-map-13
+     - b8fae44
+     - model
+     - P = 32 image complete: tile 7 with staging-lane results and a junk-free real step-2 fold
+     - 
+     - 
+     - 
+     - 
+     - 
+     - bit-exact, latency 225, 582 slots and 169 contexts; bench throughput 32
    * - model-timing-1
      - 628b781 layouts, script of this record's commit
      - both
@@ -278,3 +298,23 @@ that involve the SRAMs rest on their typical-only models and are estimates.
      - 
      - 
      - every port within 5.4 ps, model at most 4.6 ps optimistic; the top's two reset bounds listed, not judged
+   * - make-signoff-5
+     - b8fae44
+     - both
+     - make signoff from a clean checkout, with the lock: GDS, sign-off, own checks, hand-off set, model timing
+     - +53.1 ps tile, +116.3 ps top, +40.9 ps flat
+     - 0
+     - +5.8 ps tile, +5.4 ps top, +9.6 ps flat (FF)
+     - 0
+     - 0 (sign-off drc, sampled windows)
+     - SIGNOFF PASS at both levels; layouts unchanged; throughput 32, power 4.25 and 75.2 mW; 54 minutes
+   * - drc-draws-1
+     - layouts of make-signoff-4 and make-signoff-5
+     - both
+     - further DRC draws of the sign-off command
+     - 
+     - 
+     - 
+     - 
+     - 0 in 11 top and 12 tile draws
+     - 763 of 1075 top windows and 67 of 70 tile windows covered
