@@ -175,7 +175,11 @@ Software then loads the kernel and starts the array, all over APB:
 4. ``CTRL`` bit 0 (START). The estimator may then send blocks.
 
 ``mmse_map.build_image`` in the model gives the words, feed table, period
-and latency (kernel mapping document, Model interface). Writes that change
+and latency (kernel mapping document, Model interface). The image's words
+include broadcast ``COEF`` words that load the identity function into every
+tile's coefficient registers, because the kernel uses ``POLY`` to keep
+values in the SFUs of tiles 5 and 7. A coefficient ``LOAD`` from the store
+overwrites them, so after one the image must be loaded again. Writes that change
 the schedule are refused with ``apb_pslverr`` while the array runs, so a
 new image needs STOP first. ``irq`` is the OR of the enabled sticky error
 bits (interface specification, APB).
@@ -196,8 +200,9 @@ What is estimated or unchecked
 ------------------------------
 
 - DRC covers the windows that the sign-off command samples, not the whole
-  layout.
+  layout: 763 of the top's 1075 windows and 67 of the tile's 70 over all
+  draws run so far (run drc-draws-1), all clean.
 - SRAM timing and the block's drop rest on the kit's typical-only SRAM
   views and on the specification's SRAM power estimates.
-- The throughput above is the open item that keeps the block from being
-  signed off.
+- The kernel is mapped for three ALU PEs only, the configuration that the
+  block is built with.
