@@ -486,6 +486,12 @@ History
        write port in tile 7 bound until the real step-2 fold lost its junk
        write.
      - None needed for throughput.
+   * - Fourteenth, P = 48 with two ALU PEs, pivot tiles without column work
+     - The pivot operands leave every conflict, but the delta passes of
+       successive steps fall in the same slots of the period and need both
+       PEs of their tile, so fourteen divisions have no step timing and two
+       are undecided.
+     - None. The two-PE configuration stays unmapped.
 
 With two ALU PEs the array has 128 contexts, fewer than the 169 that this
 schedule uses. The Gram values alone need 36 of them, because every
@@ -493,7 +499,11 @@ imaginary part and every diagonal takes two contexts of its own, and with
 the cheapest forms found the whole kernel counts about 88 before any moves
 between tiles. The step timing has no solution with two PEs in the division
 of the P = 48 schedule or in the 8,764 other divisions that we searched (run
-record kernel-map-11), so that configuration is not mapped.
+record kernel-map-11). Pivot tiles that do no column work take that conflict
+away, but then the delta passes of successive steps fall in nearly the same
+slots of the period, since a step takes about one period, and two PEs cannot
+take them beside the Gram windows in any of fourteen such divisions, with
+two more undecided (run record kernel-map-14). That configuration is not mapped.
 
 Model interface
 ---------------

@@ -318,3 +318,13 @@ that involve the SRAMs rest on their typical-only models and are estimates.
      - 
      - 0 in 11 top and 12 tile draws
      - 763 of 1075 top windows and 67 of 70 tile windows covered
+   * - kernel-map-14
+     - 8f6c8a2 (image unchanged)
+     - model
+     - step timing with two ALU PEs at P = 48, pivot tiles free of column work
+     - 
+     - 
+     - 
+     - 
+     - 
+     - no timing in 14 divisions, 2 undecided; the delta passes of successive steps bind; no schedule built
