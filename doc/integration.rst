@@ -200,7 +200,7 @@ What is estimated or unchecked
 ------------------------------
 
 - DRC covers the windows that the sign-off command samples, not the whole
-  layout: 763 of the top's 1075 windows and 67 of the tile's 70 over all
+  layout: 886 of the top's 1075 windows and 67 of the tile's 70 over all
   draws run so far (run drc-draws-1), all clean.
 - SRAM timing and the block's drop rest on the kit's typical-only SRAM
   views and on the specification's SRAM power estimates.

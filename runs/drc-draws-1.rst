@@ -27,13 +27,13 @@ so windows drawn twice count once:
      - 67 (95.7%)
      - 0
    * - top
-     - 11 (the default, 2 to 11)
+     - 17 (the default, 2 to 17)
      - 215 of 1075
-     - 763 (71.0%)
+     - 886 (82.4%)
      - 0
 
 A top draw took 30 to 56 minutes on three or four cores, so the remaining
-312 top windows were left unchecked, as were the three tile windows that
+189 top windows were left unchecked, as were the three tile windows that
 twelve draws never picked. The window counts come from a scratch script
 that reads each window's clip with the layout tool's Python module; it is
 not kept.

@@ -316,8 +316,8 @@ that involve the SRAMs rest on their typical-only models and are estimates.
      - 
      - 
      - 
-     - 0 in 11 top and 12 tile draws
-     - 763 of 1075 top windows and 67 of 70 tile windows covered
+     - 0 in 17 top and 12 tile draws
+     - 886 of 1075 top windows and 67 of 70 tile windows covered
    * - kernel-map-14
      - 8f6c8a2 (image unchanged)
      - model
