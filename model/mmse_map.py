@@ -950,7 +950,8 @@ def builder(alu_pes=3):
 
 def identity_coefficients():
     """POLY coefficients that return the operand unchanged: c0 is the low
-    end of each segment, c1 is one and c2 zero."""
+    end of each segment, c1 is 4096 (1/8), which undoes the eight-fold
+    scale of the position within the segment, and c2 is zero."""
     coef = []
     for segment in range(16):
         coef += [(segment - 16 if segment >= 8 else segment) * 4096, 4096, 0]

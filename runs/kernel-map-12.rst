@@ -101,7 +101,7 @@ needs consecutive entries.
 The partial schedules were not committed. Kernel-map-13 completed the
 second of them. They were held to ``Builder.check``, ``resources`` and a comparison
 of every named value with the reference trace (up to 30,030 values on 105
-subcarriers, none different). Result words, latency and the P = 32 tests
+subcarriers, none different, by a scratch checker that is not kept). Result words, latency and the P = 32 tests
 were never run, because no complete image exists. z3 models and
 exhaustive searches were used as scratch aids for slots, PEs and register
 numbers and are not kept.

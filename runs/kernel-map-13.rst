@@ -97,7 +97,8 @@ reports no clash; ``mmse_map.run`` matches ``mmse_ref.equalize`` bit for bit
 on 45, 65, 105 and 205 subcarriers (random, full-scale, zero pivot and zero
 channel cases) with tile error bits 0, two result words per subcarrier and
 word 0 exactly 32 cycles apart; every named value, the SFU registers and
-staging lanes included, matches the reference trace (14,670 values on 45
+staging lanes included, matches the reference trace (scratch checkers that
+read the array model, not kept) (14,670 values on 45
 subcarriers, 34,230 on 105, and 8,150 on 25 subcarriers with 8 feed
 bubbles); ``python3 -m pytest tests/test_model.py`` passes (80 tests). The
 RTL testbench then ran the image through the sign-off command:
