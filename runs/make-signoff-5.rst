@@ -54,10 +54,34 @@ exactly. Only the throughput and the power moved:
      - 0.23%, 1.28%
 
 The power fell slightly although the array now issues more operations a
-cycle. We have not traced why; the sign-off counts every tile with the
+cycle. The energy of the workload run hardly moved, while the run itself
+grew longer, and the figure is its average over the run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure of the power check
+     - make-signoff-4
+     - make-signoff-5
+   * - workload run
+     - 55,817.9 ns
+     - 58,247.9 ns
+   * - tile energy, tile 0's activity
+     - 251.1 nJ
+     - 247.5 nJ
+   * - top energy with its tiles
+     - 4,335.1 nJ
+     - 4,382.7 nJ
+   * - SRAM share of the top's power
+     - 70.9 mW
+     - 68.9 mW
+
+The run is 2.4 us longer, and the configuration image that it loads
+first has 860 words against 671. We did not split the run's time further
+between loading and the blocks. The sign-off counts every tile with the
 activity of tile 0, whose share of the work changed with the image, and
-most of the top's power is the SRAMs' share, which rests on the
-specification's estimates. The design record's claimed throughput was
-still 64, which the sign-off command notes and does not judge. It is now
-32, and a rerun of ``lock,design,bench,goals`` on the top afterwards
-passed. The record check wrote the new figures to ``runs/signoff.csv``.
+the SRAMs' share rests on the specification's estimates.
+
+The design record's claimed throughput was still 64, which the sign-off
+command notes and does not judge. It is now 32, and a rerun of
+``lock,design,bench,goals`` on the top afterwards passed. The record check wrote the new figures to ``runs/signoff.csv``.
