@@ -492,6 +492,13 @@ History
        PEs of their tile, so fourteen divisions have no step timing and two
        are undecided.
      - None. The two-PE configuration stays unmapped.
+   * - Fifteenth, P = 48 with two ALU PEs, stretched steps
+     - Longer steps part the passes of successive steps in a column tile,
+       but the pivot 3 tile, which runs column 3's last step, holds that
+       step under one period, the tile of pivot 2 and column 2 needs 578 of
+       its 528 register-slots once every step takes 52 cycles, and no
+       division fits 16 contexts in every tile.
+     - None. The two-PE configuration stays unmapped.
 
 With two ALU PEs the array has 128 contexts, fewer than the 169 that this
 schedule uses. The Gram values alone need 36 of them, because every
@@ -503,7 +510,12 @@ record kernel-map-11). Pivot tiles that do no column work take that conflict
 away, but then the delta passes of successive steps fall in nearly the same
 slots of the period, since a step takes about one period, and two PEs cannot
 take them beside the Gram windows in any of fourteen such divisions, with
-two more undecided (run record kernel-map-14). That configuration is not mapped.
+two more undecided (run record kernel-map-14). Stretching the steps parts
+those passes, but it lengthens the life of every carried entry, so the tile
+that holds a pivot beside a column with two steps runs out of register
+entries, and a pivot tile that runs its column's last step can hold that
+step under one period again (run record kernel-map-15). That configuration
+is not mapped.
 
 Model interface
 ---------------

@@ -328,3 +328,13 @@ that involve the SRAMs rest on their typical-only models and are estimates.
      - 
      - 
      - no timing in 14 divisions, 2 undecided; the delta passes of successive steps bind; no schedule built
+   * - kernel-map-15
+     - 98fc8d2 (image unchanged)
+     - model
+     - step timing with two ALU PEs at P = 48, steps of 44 to 80 cycles, contexts per PE and registers counted
+     - 
+     - 
+     - 
+     - 
+     - 
+     - no timing in five named divisions or the 98 enumerated ones that pass a context bound; pivot tiles' PE slots and the pivot-2 tile's registers bind; no schedule built

@@ -76,3 +76,9 @@ The three-PE timing of S4 was checked again from the solver's model by a
 separate script (no two ops on one PE in one slot, no window past slot 47).
 No two-PE schedule was written, so ``build_image(2)`` still raises
 ``ValueError``.
+
+The next attempt (run record kernel-map-15) found that this model ran
+column z's step 3 on tile 7, whose held pair no east neighbour writes, so
+the three-PE timing of S4 is not one that the array can run as modelled.
+In those forms the class has no place for that step at all, so its
+two-PE results do not change.
