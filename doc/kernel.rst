@@ -499,6 +499,12 @@ History
        its 528 register-slots once every step takes 52 cycles, and no
        division fits 16 contexts in every tile.
      - None. The two-PE configuration stays unmapped.
+   * - Sixteenth, P = 48 with two ALU PEs, relaxed timing
+     - With the Gram work left out, moves of carried entries free, 16-slot
+       windows split and passes allowed on their own pivot tile, a tile
+       with a 16-slot window beside two delta passes still has no timing.
+       Three of 15,031 divisions avoid that and then fail 16 contexts a tile.
+     - None. The two-PE configuration stays unmapped.
 
 With two ALU PEs the array has 128 contexts, fewer than the 169 that this
 schedule uses. The Gram values alone need 36 of them, because every
@@ -514,8 +520,12 @@ two more undecided (run record kernel-map-14). Stretching the steps parts
 those passes, but it lengthens the life of every carried entry, so the tile
 that holds a pivot beside a column with two steps runs out of register
 entries, and a pivot tile that runs its column's last step can hold that
-step under one period again (run record kernel-map-15). That configuration
-is not mapped.
+step under one period again (run record kernel-map-15). Leaving out every
+Gram window and freeing every move between tiles does not change that. A
+tile that holds a stream's ``MUL`` or a column's 16-slot feed fold beside two
+delta passes has no timing, and the few divisions that avoid such tiles run
+more passes from registers and need more than 16 contexts in a tile (run
+record kernel-map-16). That configuration is not mapped.
 
 Model interface
 ---------------

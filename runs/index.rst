@@ -338,3 +338,13 @@ that involve the SRAMs rest on their typical-only models and are estimates.
      - 
      - 
      - no timing in five named divisions or the 98 enumerated ones that pass a context bound; pivot tiles' PE slots and the pivot-2 tile's registers bind; no schedule built
+   * - kernel-map-16
+     - 22e4df1 (image unchanged)
+     - model
+     - step timing with two ALU PEs at P = 48 without Gram work, with free moves, split windows and passes on their own pivot tile
+     - 
+     - 
+     - 
+     - 
+     - 
+     - no timing in kernel-map-15's nine closest divisions or in 15,028 of 15,031 enumerated ones; the other three fail 16 contexts a tile; a 16-slot window beside two passes binds; no schedule built

@@ -122,12 +122,12 @@ as they are formed, tile 3 needs 569 even without a stretch.
 Two more facts came out of the work. In these models a pass reads its head
 from the held pair, which the east neighbour writes, and tile 7 has none, so
 no pass can run there. Column z's step 3 must then run on pivot 3's tile or
-east of it, and west of tile 7, so pivot 3 sits on tile 6 at most. Kernel-map-14's class,
-with pivot 3 on tile 7, ran that step on tile 7 with no held pair, so its
-three-PE timing for S4 is not one that the array can run. A pass on tile 7
-would need its head written into registers by a form of its own, which no
-model has. Kernel-map-14's two-PE results stand, since in these forms that
-class has no place for the step at all.
+east of it, and west of tile 7, so pivot 3 sits on tile 6 at most.
+Kernel-map-14's class, with pivot 3 on tile 7, ran that step on tile 7 with
+no held pair, so its three-PE timing for S4 is not one that the array can
+run. A pass on tile 7 would need its head written into registers by a form
+of its own, which no model has. Kernel-map-14's two-PE results stand, since
+in these forms that class has no place for the step at all.
 
 The second fact concerns the hand-over. A column whose last step feeds its
 pivot over a lane must run that step between the previous pivot and its
@@ -144,9 +144,9 @@ The results hold for the forms above, the five named divisions and the
 enumerated ones, with the Gram windows placed greedily by contexts. Not
 modeled are lanes, a keep for a Gram value, a fold that reads its old entry
 from a lane, and the ``MUL`` and fold windows split wherever a context is
-free. The register count is per tile, so it is lenient. The enumeration
-kept every pass east of its own stream's pivot tile, so it left out
-divisions like that of the three-PE image, which runs column z's step 3 on
-pivot 3's tile (tile 6), and with them every pivot 3 on tile 6. The pivot-tile fold
+free. The register count is per tile, so it is lenient. The enumeration kept
+every pass east of its own stream's pivot tile, so it left out divisions
+like that of the three-PE image, which runs column z's step 3 on pivot 3's
+tile (tile 6), and with them every pivot 3 on tile 6. The pivot-tile fold
 into the sender was not checked against the reference. No schedule was
 written, so ``build_image(2)`` still raises ``ValueError``.
