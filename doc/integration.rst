@@ -200,8 +200,8 @@ What is estimated or unchecked
 ------------------------------
 
 - DRC covers the windows that the sign-off command samples, not the whole
-  layout: 886 of the top's 1075 windows and 67 of the tile's 70 over all
-  draws run so far (run drc-draws-1), all clean.
+  layout: 1012 of the top's 1075 windows and 68 of the tile's 70 over all
+  draws run so far (runs drc-draws-1 and drc-draws-2), all clean.
 - SRAM timing and the block's drop rest on the kit's typical-only SRAM
   views and on the specification's SRAM power estimates.
 - The kernel is mapped for three ALU PEs only, the configuration that the

@@ -318,6 +318,16 @@ that involve the SRAMs rest on their typical-only models and are estimates.
      - 
      - 0 in 17 top and 12 tile draws
      - 886 of 1075 top windows and 67 of 70 tile windows covered
+   * - drc-draws-2
+     - layouts of make-signoff-4 and make-signoff-5
+     - both
+     - more DRC draws of the sign-off command
+     - 
+     - 
+     - 
+     - 
+     - 0 in 29 top and 18 tile draws (both records)
+     - 1012 of 1075 top windows and 68 of 70 tile windows covered
    * - kernel-map-14
      - 8f6c8a2 (image unchanged)
      - model
