@@ -84,4 +84,5 @@ the SRAMs' share rests on the specification's estimates.
 
 The design record's claimed throughput was still 64, which the sign-off
 command notes and does not judge. It is now 32, and a rerun of
-``lock,design,bench,goals`` on the top afterwards passed. The record check wrote the new figures to ``runs/signoff.csv``.
+``lock,design,bench,goals`` on the top afterwards passed. The record
+check wrote the new figures to ``runs/signoff.csv``.
