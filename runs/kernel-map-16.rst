@@ -153,5 +153,7 @@ files, changes none of the 1,609 results with pivot 3 on tile 6 (one more
 division is undecided, which fails the context count anyway). Lanes,
 contexts and registers are not part of the timing runs. Some single runs
 were confirmed with z3 (division 39, tiles 3 and 5, and one whole division),
-but most verdicts rest on CP-SAT alone. No schedule was written, so
+but most verdicts rest on CP-SAT alone. The form of a pass on its own
+pivot tile was not checked against the reference. No schedule was written,
+so
 ``build_image(2)`` still raises ``ValueError``.
