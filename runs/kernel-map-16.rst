@@ -155,5 +155,4 @@ contexts and registers are not part of the timing runs. Some single runs
 were confirmed with z3 (division 39, tiles 3 and 5, and one whole division),
 but most verdicts rest on CP-SAT alone. The form of a pass on its own
 pivot tile was not checked against the reference. No schedule was written,
-so
-``build_image(2)`` still raises ``ValueError``.
+so ``build_image(2)`` still raises ``ValueError``.
