@@ -505,6 +505,13 @@ History
        with a 16-slot window beside two delta passes still has no timing.
        Three of 15,031 divisions avoid that and then fail 16 contexts a tile.
      - None. The two-PE configuration stays unmapped.
+   * - Seventeenth, P = 48 with two ALU PEs, step-oriented division
+     - No tile runs passes of two steps, so each step takes a pivot tile
+       and a pass tile and the chain fills the array. The step timing
+       passes without the Gram windows, but the tile of pivot 3 needs 17
+       contexts, and with the Gram windows placed the pass tiles have no PE
+       slots and the pivot tiles no contexts for them.
+     - None. The two-PE configuration stays unmapped.
 
 With two ALU PEs the array has 128 contexts, fewer than the 169 that this
 schedule uses. The Gram values alone need 36 of them, because every
@@ -525,7 +532,12 @@ Gram window and freeing every move between tiles does not change that. A
 tile that holds a stream's ``MUL`` or a column's 16-slot feed fold beside two
 delta passes has no timing, and the few divisions that avoid such tiles run
 more passes from registers and need more than 16 contexts in a tile (run
-record kernel-map-16). That configuration is not mapped.
+record kernel-map-16). A division by step instead of by column parts the
+passes of successive steps, but every step then needs a pivot tile and a
+pass tile, every column's deltas must travel to the tile that holds it, the
+pivot tiles, which also take the head copies and the columns' folds, run out
+of contexts, and the pass tiles have no PE slots left for the Gram windows
+(run record kernel-map-17). That configuration is not mapped.
 
 Model interface
 ---------------

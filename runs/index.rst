@@ -358,3 +358,13 @@ that involve the SRAMs rest on their typical-only models and are estimates.
      - 
      - 
      - no timing in kernel-map-15's nine closest divisions or in 15,028 of 15,031 enumerated ones; the other three fail 16 contexts a tile; a 16-slot window beside two passes binds; no schedule built
+   * - kernel-map-17
+     - 10f8e97 (image unchanged)
+     - model
+     - step timing with two ALU PEs at P = 48 in a step-oriented division (no tile runs passes of two steps), without Gram windows
+     - 
+     - 
+     - 
+     - 
+     - 
+     - timings for 17 of 576 block orders without Gram windows once every lane is free, but tile 6 needs 17 contexts; with the Gram windows placed no order has a timing; no schedule built
