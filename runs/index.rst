@@ -368,3 +368,13 @@ that involve the SRAMs rest on their typical-only models and are estimates.
      - 
      - 
      - timings for 17 of 576 block orders without Gram windows once every lane is free, but tile 6 needs 17 contexts; with the Gram windows placed no order has a timing; no schedule built
+   * - release-1
+     - a180f27, layouts of make-signoff-4 and make-signoff-5
+     - both
+     - the sign-off command's release bars on the final layouts
+     - +53.1 ps tile, +116.3 ps top
+     - 0
+     - +5.8 ps tile, +5.4 ps top
+     - 0
+     - 0 (sign-off drc, sampled windows)
+     - SIGNOFF PASS at both levels with ``--release``; every figure as in make-signoff-5
