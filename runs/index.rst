@@ -378,3 +378,13 @@ that involve the SRAMs rest on their typical-only models and are estimates.
      - 0
      - 0 (sign-off drc, sampled windows)
      - SIGNOFF PASS at both levels with ``--release``; every figure as in make-signoff-5
+   * - drc-draws-3
+     - layouts of make-signoff-4 and make-signoff-5
+     - both
+     - more DRC draws of the sign-off command
+     - 
+     - 
+     - 
+     - 
+     - 0 in 54 top and 20 tile draws (all three records)
+     - 1059 of 1075 top windows and all 70 tile windows covered
