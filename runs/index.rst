@@ -377,7 +377,7 @@ that involve the SRAMs rest on their typical-only models and are estimates.
      - +5.8 ps tile, +5.4 ps top
      - 0
      - 0 (sign-off drc, sampled windows)
-     - SIGNOFF PASS at both levels with ``--release``; every figure as in make-signoff-5
+     - SIGNOFF PASS at both levels with ``--release``; every recorded figure as in make-signoff-5
    * - drc-draws-3
      - layouts of make-signoff-4 and make-signoff-5
      - both

@@ -14,9 +14,9 @@ fault, so nothing was left out or added at the release.
    SIGNOFF PASS phasmid_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
    SIGNOFF PASS phasmid_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-Both levels pass the release bars. Every figure equals make-signoff-5's, and
-the record check, which holds the main figures to ``runs/signoff.csv``,
-passed at both levels:
+Both levels pass the release bars. Every figure in ``runs/signoff.csv``,
+which make-signoff-5 wrote, came out the same to the last digit, so the
+record check passed at both levels. The main figures:
 
 .. list-table::
    :header-rows: 1
