@@ -7,7 +7,7 @@ same final layouts (those of make-signoff-4, which make-signoff-5 and
 release-1 repeated), with ``--only drc --seed N``, three jobs and a folder
 of its own for each draw, four or five draws at a time. Every draw that ran
 to the end passed with no violation. The markers in the rules that stock
-blocks also break (147,599 to 153,151 a draw at the top, about 15,300 to
+blocks also break (147,599 to 152,121 a draw at the top, about 15,300 to
 15,600 in the tile) are not judged by the command and were not read.
 
 .. list-table::
