@@ -200,8 +200,8 @@ What is estimated or unchecked
 ------------------------------
 
 - DRC covers the windows that the sign-off command samples: every one of
-  the tile's 70 windows, but 1059 of the top's 1075, over all draws run so
-  far (runs drc-draws-1 to drc-draws-3), all clean.
+  the tile's 70 windows, but 1072 of the top's 1075, over all draws run so
+  far (runs drc-draws-1 to drc-draws-4), all clean.
 - SRAM timing and the block's drop rest on the kit's typical-only SRAM
   views and on the specification's SRAM power estimates.
 - The kernel is mapped for three ALU PEs only, the configuration that the

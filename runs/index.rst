@@ -388,3 +388,13 @@ that involve the SRAMs rest on their typical-only models and are estimates.
      - 
      - 0 in 54 top and 20 tile draws (all three records)
      - 1059 of 1075 top windows and all 70 tile windows covered
+   * - drc-draws-4
+     - layouts of make-signoff-4 and make-signoff-5
+     - top
+     - more DRC draws of the sign-off command, seeds screened by their windows
+     - 
+     - 
+     - 
+     - 
+     - 0 in 65 top draws (all four records)
+     - 1072 of 1075 top windows covered
