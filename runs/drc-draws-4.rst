@@ -8,7 +8,7 @@ which make-signoff-5 and release-1 repeated), with ``--only drc --seed N``,
 three jobs and a folder of its own for each draw, four or five draws at a
 time.
 
-A draw writes the clips of all its 215 windows in its first four minutes
+A draw writes the clips of all its 215 windows in its first five minutes
 and then runs the deck on them for about 40 minutes. We read each draw's
 clips as soon as they were written, as in the earlier records, and stopped
 the draws whose windows had all been checked by earlier draws or were
