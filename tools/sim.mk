@@ -1,4 +1,4 @@
-# Simulator layer: scan shift through the routed netlists and the reset run on the RTL
+# Simulator layer: scan shift through the routed netlists, the reset run and the unit testbenches on the RTL
 
 SIM_WORK ?= $(CURDIR)/build/sim
 SIM_SEED ?= 1
@@ -51,3 +51,21 @@ reset-sim:
 	mkdir -p $(SIM_WORK)/reset
 	ls rtl/*.sv rtl/macro/*.sv tb/models/*.sv tb/reset/reset_x_tb.sv > $(SIM_WORK)/reset/files.f
 	$(sim_rtl) -f $(SIM_WORK)/reset/files.f --top reset_x_tb
+
+# Unit testbenches
+# The kit's clock gate cell is replaced by a behavioural stand-in, so the
+# units run in four states without cell models. The tile bench runs with
+# both sizes that the specification allows.
+UNIT_RTL ?= rtl
+UNIT_BENCHES = alu_pe sfu host stream tile-3 tile-2
+unit_sources = $(filter-out %/clock_gate.sv,$(wildcard $(UNIT_RTL)/*.sv)) $(wildcard $(UNIT_RTL)/macro/*.sv) \
+	tests/unit/clock_gate.sv
+
+.PHONY: unit
+unit: $(addprefix unit-,$(UNIT_BENCHES))
+
+unit-alu_pe unit-sfu unit-host unit-stream: unit-%:
+	$(sim_rtl) $(unit_sources) tests/unit/$*_tb.sv --top $*_tb
+
+unit-tile-%:
+	$(sim_rtl) $(unit_sources) tests/unit/tile_tb.sv --top tile_tb -G ALU_PES=$*
