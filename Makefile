@@ -25,7 +25,7 @@ ci:
 	echo "function checks exit $$function, layout checks exit $$layout"; \
 	test $$function -eq 0 -a $$layout -eq 0
 
-function: model bench mutant-proofs
+function: model bench mutant-proofs unit
 
 model:
 	$(PYTHON) -m pytest -q tests/test_model.py

@@ -448,6 +448,49 @@ interface bounds the latency of START, so no bench check can hold it, and
 it stays a survivor. The same target carries a mutant that must be told
 apart (the ALU accumulator without its reset), and the check fails there.
 
+Unit testbenches
+----------------
+
+Each larger unit also has a testbench of its own in ``tests/unit``, which
+checks the unit against a reference written into the bench. ``make unit``
+runs all five in the team's simulator in four states, and ``make ci`` runs
+them with the model tests. The kit's clock gate cell is replaced there by a
+behavioural model of the wrapper (``tests/unit/clock_gate.sv``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - Unit
+     - What it drives
+   * - ``alu_pe_tb``
+     - ``alu_pe``
+     - random contexts and operands with many edge values, and resets in a
+       run
+   * - ``sfu_tb``
+     - ``sfu``
+     - DIV, SQRT and POLY on random and edge operands, issue clashes and a
+       busy divide unit
+   * - ``host_tb``
+     - APB registers, command crossing, run control and coefficient loader
+     - the registers, commands across the clock domains, run control, and
+       core and APB resets at 80 offsets each
+   * - ``stream_tb``
+     - input writer, feeder, collector and output reader
+     - back-to-back and one-subcarrier blocks at P = 32 and 8, a slow sink,
+       late words at the window edge and framing errors, with a
+       fixed-latency stand-in for the array
+   * - ``tile_tb``
+     - two chained ``phasmid_tile``
+     - configuration, run control, a short program, the links and the
+       result bus
+
+The tile bench runs with ``ALU_PES`` at 3 and at 2. With two PEs the
+program's work for PE 2 moves to PE 1 and PE 0, so the smaller size of the
+RTL is built and run, although the kernel image needs three PEs. Each
+bench was seen to fail on a copy of the RTL with one fault planted (run
+unit-benches-1).
+
 Running
 -------
 

@@ -398,3 +398,13 @@ that involve the SRAMs rest on their typical-only models and are estimates.
      - 
      - 0 in 65 top draws (all four records)
      - 1072 of 1075 top windows covered
+   * - unit-benches-1
+     - c08a45d
+     - RTL
+     - the unit testbenches in the landing checks, the tile's with two and three ALU PEs
+     - 
+     - 
+     - 
+     - 
+     - 
+     - six runs pass, and each bench fails on a planted fault
