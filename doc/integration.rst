@@ -205,4 +205,6 @@ What is estimated or unchecked
 - SRAM timing and the block's drop rest on the kit's typical-only SRAM
   views and on the specification's SRAM power estimates.
 - The kernel is mapped for three ALU PEs only, the configuration that the
-  block is built with.
+  block is built with. The RTL's two-PE size is run only by the tile unit
+  testbench, with a short program (run unit-benches-1), and no layout run
+  uses it.
