@@ -25,8 +25,8 @@ Faults seen to fail
 -------------------
 
 Each bench was run through its make target on a copy of ``rtl/`` with one
-fault planted (``UNIT_RTL`` names the copy). Every run failed, with the
-simulator's exit 1.
+fault planted (``UNIT_RTL`` names the copy). Every run failed, and make
+stopped with an error.
 
 .. list-table::
    :header-rows: 1
