@@ -262,7 +262,9 @@ class Array:
             if take.kind == ops.CFG_START:
                 next_running, next_slot = True, 0
             elif take.kind == ops.CFG_STOP:
+                # STOP clears the tag register's valid bit, ahead of a load
                 next_running = False
+                tag = (0, tile.tag[1])
             elif take.kind == ops.CFG_CLRERR:
                 pass
             elif take.kind in (ops.CFG_ALU_CTX, ops.CFG_SFU_CTX, ops.CFG_COEF,

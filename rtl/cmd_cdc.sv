@@ -1,9 +1,10 @@
 // APB command crossing from pclk into clk
 //
 // Each core command crosses by one four-phase handshake, with the command
-// held in pclk registers while the request is up. The clk side copies it once
-// the synchronized request rises, executes it, and raises the acknowledge a
-// cycle after its response registers are loaded. A request is raised only
+// held in pclk registers that load only in the edge that raises the request.
+// The clk side copies it once the synchronized request rises, executes it,
+// and raises the acknowledge a cycle after its response registers are
+// loaded. A request is raised only
 // while the synchronized acknowledge is low and the core-in-reset flag is
 // clear, and while that flag is set a pending or new command ends at once
 // with an error.
@@ -76,14 +77,28 @@ module cmd_cdc (
 
   assign core_in_reset = ~p_core_out_of_reset;
 
+  // Held command
+  // The hold registers have no reset and load only in the edge that raises
+  // the request. The clk side can still copy them for two of its edges after
+  // an APB reset has dropped the request, so they must not change then.
+  logic p_raise;
+
+  assign p_raise = !p_rst && !core_in_reset && !p_ack_synced
+                   && ((p_state == P_IDLE && req_start) || p_state == P_WAIT_LOW);
+
+  always_ff @(posedge pclk) begin
+    if (p_raise) begin
+      p_hold_write <= req_write;
+      p_hold_addr <= req_addr;
+      p_hold_data <= req_data;
+    end
+  end
+
   // pclk side of the handshake
   always_ff @(posedge pclk) begin
     if (p_rst) begin
       p_state <= P_IDLE;
       p_req <= 1'b0;
-      p_hold_write <= 1'b0;
-      p_hold_addr <= '0;
-      p_hold_data <= '0;
       p_done <= 1'b0;
       p_error <= 1'b0;
       p_rdata <= '0;
@@ -92,9 +107,6 @@ module cmd_cdc (
       case (p_state)
         P_IDLE: begin
           if (req_start) begin
-            p_hold_write <= req_write;
-            p_hold_addr <= req_addr;
-            p_hold_data <= req_data;
             if (core_in_reset) begin
               p_done <= 1'b1;
               p_error <= 1'b1;

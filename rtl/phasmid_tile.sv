@@ -170,6 +170,7 @@ module phasmid_tile #(
     .feed_tag        (feed_tag_q),
     .tag_load        (tag_load),
     .tag_src         (tag_src),
+    .tag_clear       (stop),
     .tag_valid       (tag_valid),
     .tag             (tag)
   );

@@ -21,6 +21,7 @@ module tile_link (
   input  logic [7:0]        feed_tag,
   input  logic              tag_load,
   input  logic              tag_src,
+  input  logic              tag_clear,
   output logic              tag_valid,
   output logic [7:0]        tag
 );
@@ -66,6 +67,9 @@ module tile_link (
   end
 
   // Tag register and its eastbound copy
+  // A STOP word clears the valid bit, so that writes still in flight when
+  // the counter stops, and those of the next run ahead of its first tag
+  // load, stage no result word.
   always_ff @(posedge clk) begin
     if (rst) begin
       tag_valid <= 1'b0;
@@ -73,7 +77,9 @@ module tile_link (
       east_out_valid <= 1'b0;
       east_out_tag <= '0;
     end else begin
-      if (tag_load) begin
+      if (tag_clear) begin
+        tag_valid <= 1'b0;
+      end else if (tag_load) begin
         tag_valid <= tag_src ? west_link_valid : feed_valid;
         tag <= tag_src ? west_link_tag : feed_tag;
       end

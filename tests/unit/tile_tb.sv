@@ -517,13 +517,14 @@ module tile_tb #(
         check(!t1.running, "tile 1 still running after STOP");
       end
 
-      // eastbound valid and tag follow the tag register
+      // eastbound valid and tag follow the tag register, whose valid bit
+      // the STOP word that ended the previous run has cleared
       if (s == 1) begin
-        check(east_mid_valid == (n > 0 && period_valid[n - 1])
+        check(east_mid_valid == (n > first && period_valid[n - 1])
               && (!east_mid_valid || east_mid_tag == period_tag[n - 1]), "tile 0 eastbound tag changed early");
       end
       if (s == 6) begin
-        check(east_end_valid == (n > 0 && period_valid[n - 1])
+        check(east_end_valid == (n > first && period_valid[n - 1])
               && (!east_end_valid || east_end_tag == period_tag[n - 1]), "tile 1 eastbound tag changed early");
       end
       if (s == 2) begin
