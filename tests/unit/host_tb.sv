@@ -7,6 +7,7 @@ module host_tb;
   localparam int CLK_PERIOD = 1176;
   localparam int PCLK_HALF = 5000;
   localparam int PCLK_JITTER = 200;
+  localparam int PCLK_PERIOD = 2 * PCLK_HALF;
   localparam int PCLK_MAX_PERIOD = 2 * (PCLK_HALF + PCLK_JITTER);
   localparam int RST_MIN = 4 * PCLK_MAX_PERIOD;
   localparam int PRESET_MIN = 4 * PCLK_MAX_PERIOD;
@@ -49,15 +50,25 @@ module host_tb;
     end
   end
 
-  // pclk wanders against clk so that crossings meet every phase
+  // pclk wanders against clk so that crossings meet every phase. A test can
+  // hold it steady and delay its next edge to set the phase exactly.
+  bit pclk_steady = 1'b0;
+  int pclk_shift = 0;
+
   initial begin
     process generator;
+    int half;
     #1;
     generator = process::self();
     generator.srandom(seed);
     #($urandom_range(0, 2 * PCLK_HALF));
     forever begin
-      #(PCLK_HALF + $urandom_range(0, PCLK_JITTER));
+      half = PCLK_HALF + pclk_shift;
+      pclk_shift = 0;
+      if (!pclk_steady) begin
+        half += $urandom_range(0, PCLK_JITTER);
+      end
+      #(half);
       pclk = ~pclk;
     end
   end
@@ -280,6 +291,66 @@ module host_tb;
       check(!$isunknown({cfg_valid, run_feed, start_pulse, ft_we, period_m1, window}),
             "unknown core-side control output");
     end
+  end
+
+  // Commands taken by the core
+  // Every copy must equal the command of the latest request, and the held
+  // bits must have been still for the whole clk cycle before it. A change
+  // inside that cycle is flagged even when the bits look like a command.
+  // The state is sampled at each clk edge and judged at the falling edge,
+  // once cmd_valid shows whether the core took a command.
+  logic [74:0] command_started;
+  logic [74:0] command_raised;
+  bit          command_raised_known = 1'b0;
+  longint      hold_changed_at = 0;
+  longint      request_fell_at = 0;
+  logic [74:0] edge_raised;
+  bit          edge_raised_known;
+  longint      edge_hold_changed_at;
+  bit          edge_request_low;
+  longint      clk_edge_at = 0;
+  bit          valid_seen = 1'b0;
+  int          late_copies = 0;
+
+  always @(posedge pclk) begin
+    if (!p_rst && req_start) begin
+      command_started = {req_write, req_addr, req_data};
+    end
+  end
+
+  always @(posedge u_cmd_cdc.p_req) begin
+    command_raised = command_started;
+    command_raised_known = 1'b1;
+  end
+
+  always @(negedge u_cmd_cdc.p_req) begin
+    request_fell_at = $time;
+  end
+
+  always @(u_cmd_cdc.p_hold_write or u_cmd_cdc.p_hold_addr or u_cmd_cdc.p_hold_data) begin
+    hold_changed_at = $time;
+  end
+
+  always @(posedge clk) begin
+    clk_edge_at = $time;
+    edge_raised = command_raised;
+    edge_raised_known = command_raised_known;
+    edge_hold_changed_at = hold_changed_at;
+    edge_request_low = u_cmd_cdc.p_req === 1'b0 && request_fell_at < clk_edge_at;
+  end
+
+  always @(negedge clk) begin
+    if (cmd_valid === 1'b1 && !valid_seen) begin
+      check(edge_raised_known && {cmd_write, cmd_addr, cmd_data} === edge_raised,
+            $sformatf("core took write %0b address %03x data %016x, which was not requested",
+                      cmd_write, cmd_addr, cmd_data));
+      check(edge_hold_changed_at + CLK_PERIOD <= clk_edge_at,
+            $sformatf("held command changed %0d ps before the core took it", clk_edge_at - edge_hold_changed_at));
+      if (edge_request_low) begin
+        late_copies++;
+      end
+    end
+    valid_seen = cmd_valid === 1'b1;
   end
 
   // APB master
@@ -722,6 +793,138 @@ module host_tb;
     write_ok(PERIOD, 32'd31);
   endtask
 
+  // START held over a stop, then cut by an APB reset of minimum length. The
+  // core keeps it, and a CFG_HI request then waits behind it.
+  localparam logic [63:0] HELD_WORD = 64'h7123_4567_89AB_CDEF;
+
+  task automatic hold_start_over_stop();
+    array_idle = 1'b1;
+    write_ok(CTRL, 32'h1);
+    array_idle = 1'b0;
+    write_ok(CTRL, 32'h2);
+    fork
+      apb_access(1'b1, CTRL, 32'h1);
+      begin
+        wait (cmd_valid);
+        wait_clk(4);
+        presetn = 1'b0;
+        #(PRESET_MIN);
+        presetn = 1'b1;
+      end
+    join
+    check(last_aborted, "START access not cut by the APB reset");
+    check(cmd_valid && u_cmd_cdc.c_dropped, "core did not keep the START across the APB reset");
+    write_ok(CFG_LO, HELD_WORD[31:0]);
+    clear_sent();
+  endtask
+
+  task automatic restart_and_stop();
+    array_idle = 1'b1;
+    wait_status(32'h3, 32'h1);
+    write_ok(CTRL, 32'h2);
+    wait_status(32'h3, 32'h0);
+    wait_idle_sender();
+    check(sent_words.size() == 4, $sformatf("%0d words sent around the held START", sent_words.size()));
+    if (sent_words.size() == 4) begin
+      check(sent_words[0][59:56] == 4'd8 && sent_words[1][59:56] == 4'd5
+            && sent_words[2][59:56] == 4'd7 && sent_words[3][59:56] == 4'd8,
+            "words around the held START are not STOP, PERIOD, START, STOP");
+    end
+    read_expect(ERROR, 32'h0);
+  endtask
+
+  // A second APB reset drops the CFG_HI request just as the START completes.
+  // The pclk edge that drops the request lags the clk edge that ends the
+  // START by a swept time, so that the core's last copies of the held command
+  // fall in every phase around the drop.
+  task automatic test_apb_reset_after_held_start(input int phases);
+    longint idle_edge;
+    longint idle_to_done;
+    int     late_before;
+    $display("second APB reset as a held START completes, at %0d phases", phases);
+    pclk_steady = 1'b1;
+    late_before = late_copies;
+
+    // Cycles from array_idle to the end of the START
+    hold_start_over_stop();
+    fork
+      apb_access(1'b1, CFG_HI, HELD_WORD[63:32]);
+      begin
+        wait (u_cmd_cdc.p_req);
+        @(negedge clk);
+        array_idle = 1'b1;
+        idle_edge = $time + CLK_PERIOD / 2;
+        @(negedge cmd_valid);
+        idle_to_done = ($time - idle_edge) / CLK_PERIOD;
+      end
+    join
+    check(last_error && !last_aborted, "CFG_HI of kind ALU_CTX not refused after the START");
+    restart_and_stop();
+
+    for (int phase = 0; phase < phases; phase++) begin
+      longint lag;
+      longint start_done_at;
+      lag = -2 * CLK_PERIOD + 37 + phase * 5 * CLK_PERIOD / phases;
+      hold_start_over_stop();
+      fork
+        apb_access(1'b1, CFG_HI, HELD_WORD[63:32]);
+        begin
+          longint anchor;
+          longint extra;
+          longint shift;
+          longint drop_at;
+          longint done_at;
+          longint idle_at;
+          longint reset_at;
+          wait (u_cmd_cdc.p_req);
+          check(cmd_valid, "CFG_HI request raised while the core is idle");
+
+          // The reset synchronizer and the request flop put the drop three
+          // pclk edges after presetn falls.
+          @(posedge pclk);
+          anchor = $time;
+          extra = 0;
+          while ((4 + extra) * PCLK_PERIOD < 2000 + lag + idle_to_done * CLK_PERIOD + CLK_PERIOD / 2) begin
+            extra++;
+          end
+          shift = CLK_PERIOD / 2 + lag - anchor - (4 + extra) * PCLK_PERIOD;
+          shift = ((shift % CLK_PERIOD) + CLK_PERIOD) % CLK_PERIOD;
+          reset_at = anchor + PCLK_PERIOD + shift + extra * PCLK_PERIOD + 100;
+          drop_at = anchor + PCLK_PERIOD + shift + (3 + extra) * PCLK_PERIOD;
+          done_at = drop_at - lag;
+          idle_at = done_at - idle_to_done * CLK_PERIOD - CLK_PERIOD / 2;
+          #1000;
+          pclk_shift = int'(shift);
+
+          fork
+            begin
+              #(idle_at - longint'($time));
+              array_idle = 1'b1;
+              @(negedge cmd_valid);
+              start_done_at = $time;
+            end
+            begin
+              #(reset_at - longint'($time));
+              presetn = 1'b0;
+              #(PRESET_MIN);
+              presetn = 1'b1;
+            end
+          join
+        end
+      join
+      check(last_aborted, "CFG_HI access not cut by the second APB reset");
+      check(request_fell_at - start_done_at == lag,
+            $sformatf("request fell %0d ps after the START ended, planned %0d",
+                      request_fell_at - start_done_at, lag));
+      restart_and_stop();
+    end
+
+    pclk_steady = 1'b0;
+    check(late_copies > late_before, "no phase made the core take a command after its request fell");
+    $display("  START ends %0d clk cycles after array_idle; %0d phases took the held command after the drop",
+             idle_to_done, late_copies - late_before);
+  endtask
+
   // Run control and refusals
   task automatic test_run_control();
     $display("run control and refusals");
@@ -1017,11 +1220,15 @@ module host_tb;
     process main_process;
     int crossings;
     int offsets;
+    int phases;
     if (!$value$plusargs("crossings=%d", crossings)) begin
       crossings = 300;
     end
     if (!$value$plusargs("offsets=%d", offsets)) begin
       offsets = 80;
+    end
+    if (!$value$plusargs("phases=%d", phases)) begin
+      phases = 40;
     end
 
     #1;
@@ -1040,6 +1247,7 @@ module host_tb;
     test_core_reset_in_crossing(offsets / 4, 1'b1);
     test_apb_reset_in_command(offsets);
     test_run_control();
+    test_apb_reset_after_held_start(phases);
     test_echo();
     test_loader();
     test_store_in_test_mode();
