@@ -473,8 +473,11 @@ behavioural model of the wrapper (``tests/unit/clock_gate.sv``).
        busy divide unit
    * - ``host_tb``
      - APB registers, command crossing, run control and coefficient loader
-     - the registers, commands across the clock domains, run control, and
-       core and APB resets at 80 offsets each
+     - the registers, commands across the clock domains, run control,
+       core and APB resets at 80 offsets each, and a second APB reset at 40
+       phases around the end of a held START. Every command that the core
+       takes must equal its request and must have been held still for a
+       ``clk`` cycle.
    * - ``stream_tb``
      - input writer, feeder, collector and output reader
      - back-to-back and one-subcarrier blocks at P = 32 and 8, a slow sink,

@@ -408,3 +408,13 @@ that involve the SRAMs rest on their typical-only models and are estimates.
      - 
      - 
      - six runs pass, and each bench fails on a planted fault
+   * - cdc-hold-1
+     - d0c2352
+     - RTL
+     - host unit testbench with a held-command monitor and a second APB reset at 40 phases
+     - 
+     - 
+     - 
+     - 
+     - 
+     - fails on the crossing before the mend (24 checks), passes on d0c2352
