@@ -42,9 +42,11 @@ Clocks, resets and modes
      - mode
      - ``clk`` and ``pclk`` at 10 ns, ``scan_en`` = 1, ``test_mode`` = 1
 
-Every flop outside the reset and crossing synchronizers has a synchronous
-reset and a scan twin. Clock gates take ``test_mode`` on their test enable,
-and their enable is forced on while the logic behind them is in reset.
+Every flop outside the reset and crossing synchronizers has a scan twin
+and, except the command crossing's held command and response registers (see
+Resets), a synchronous reset. Clock gates take ``test_mode`` on their test
+enable, and their enable is forced on while the logic behind them is in
+reset.
 
 Number formats
 --------------
@@ -445,10 +447,13 @@ After reset both bits are 0.
 The tile keeps one subcarrier tag register (valid bit and 8-bit tag). It is
 loaded in slot ``tag_slot`` of every period from the feed register's valid
 and tag (``tag_src`` = 0) or from the eastbound link input's valid and tag
-(``tag_src`` = 1). The eastbound link output's valid and tag follow the tag
+(``tag_src`` = 1). A STOP word clears the valid bit at the end of the cycle
+in which it is in the tile's configuration bus register, ahead of a load in
+that cycle. The eastbound link output's valid and tag follow the tag
 register one cycle later. A result word takes the tag register's value when
 it is staged; while the tag register's valid bit is clear, no result word
-is staged, so bubbles write no result.
+is staged, so bubbles, and the writes still in flight when a tile stops,
+write no result.
 
 Result bus
 ~~~~~~~~~~
@@ -691,11 +696,15 @@ Minimum reset lengths:
 
 A core reset alone loses every block in flight and the core side of any
 command in flight that it has not yet acknowledged. A command acknowledged
-before the reset completes normally with its response, because the
-response registers are not reset; an access that ends with ``apb_pslverr`` for that reason
-may have written the coefficient store. An APB reset alone clears the APB
-registers and drops the request; the core finishes a command that it had
-already taken.
+before the reset completes normally with its response, because the response
+registers are not reset; an access that ends with ``apb_pslverr`` for that
+reason may have written the coefficient store. An APB reset alone clears the
+APB registers and drops the request. The core finishes a command that it
+had already taken, and it can still take the dropped command in the two
+``clk`` cycles after the drop; the host sees no completion of either. The
+held command bits have no reset and change only in the cycle that raises a
+request, so they survive an APB reset, and the core copies only a command
+that was requested and is held stable.
 
 Floorplan
 ---------

@@ -96,7 +96,7 @@ reason = "request and acknowledge of the command handshake, and status levels, e
 [[crossing]]
 scheme = "qualified"
 from = ["u_cmd_cdc.p_hold_write", "u_cmd_cdc.p_hold_data", "u_cmd_cdc.p_hold_addr"]
-reason = "command held stable from the request until the acknowledge returns; the core takes it on the synchronized request"
+reason = "command loaded only in the pclk edge that raises the request and held until the next request, so it is stable from the request until the acknowledge returns; the core takes it on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
