@@ -131,8 +131,8 @@ Stream words
 Complex entry j of a word lies in bits 32j + 31 to 32j, with I in the lower
 16 bits and Q in the upper 16. The input header holds the subcarrier count
 in bits 7:0 and the noise variance (Q1.15, non-negative) in bits 31:16;
-bits 127:32 are ignored. An output row holds x entries 0 to 3 in the same
-layout.
+bits 15:8 and 127:32 are ignored. An output row holds x entries 0 to 3 in
+the same layout.
 
 South-edge bit order
 ~~~~~~~~~~~~~~~~~~~~
@@ -174,7 +174,8 @@ Unlisted addresses read 0, ignore writes and end with ``apb_pslverr``.
    * - 0x008
      - ``STATUS``
      - RO
-     - bit 0 running, bit 1 stopping, bit 2 core in reset, bit 3 loader busy
+     - bit 0 running (stays set while stopping), bit 1 stopping, bit 2 core
+       in reset, bit 3 loader busy
    * - 0x00C
      - ``ERROR``
      - RO, W1C
@@ -228,8 +229,10 @@ Unlisted addresses read 0, ignore writes and end with ``apb_pslverr``.
        command)
 
 After ``presetn`` the registers read: ``PERIOD`` 31, ``WINDOW`` 1024,
-``FEED`` 0 and ``IRQ_EN`` 0. The core keeps its own copies of ``PERIOD``,
-``WINDOW`` and the feed table, which ``rst_n`` returns to the same values.
+``FEED`` 0 and ``IRQ_EN`` 0, and ``CFG_LO``, ``CFG_HI``, ``COEF_ADDR`` and
+``COEF_LO`` read 0. ``ERROR`` is core state, which an APB reset alone
+leaves as it is. The core keeps its own copies of ``PERIOD``, ``WINDOW``
+and the feed table, which ``rst_n`` returns to the same values.
 Readback comes from the ``pclk`` registers, so after either reset alone the
 two can differ, and software must write them again. Writes to ``ID``,
 ``STATUS`` and the reserved address 0x034 are ignored without an error.
@@ -239,8 +242,9 @@ two can differ, and software must write them again. Writes to ``ID``,
 START while stopping waits until the array has stopped and then starts
 (``apb_pready`` stays low meanwhile). A ``CFG_HI`` word of kind ``START`` or
 ``STOP`` goes to the tiles only and does not start or stop the feeder.
-``ERROR`` bits 2 to 4 follow the tiles' sticky bits, so a ``CLRERR`` word
-must be sent before they can be cleared.
+``ERROR`` bits 2 to 4 are set while any tile's bit is set and stay set until
+a W1C, which clears them only once a ``CLRERR`` word has cleared the tiles'
+bits.
 
 ``ERROR`` bits: 0 input framing, 1 collector (missing, duplicate or stray
 result word), 2 result-bus collision in a tile, 3 slot conflict in a tile,

@@ -108,7 +108,7 @@ specification's operators:
 - All writes saturate to 16 bits, so inputs outside the agreed headroom give
   saturated but bit-exact results.
 
-For example, H = 0.25 I and sigma^2 = 2^-12 give x = y / 0.2539, and
+For example, H = 0.25 I and sigma^2 = 2^-12 give x = y / 0.2510, and
 y = (0.0625, -0.03125) comes out as (2040, -1020), that is (0.2490,
 -0.1245).
 

@@ -402,7 +402,8 @@ that slot.
 
 ``DIV`` and ``SQRT`` share one digit-recurrence unit that holds one
 operation at a time. Issued in slot *s*, the result is written to R at the
-end of slot *s* + 11 and is readable from slot *s* + 12. A ``DIV`` or
+end of slot *s* + 11 and is readable from slot *s* + 12. The unit is busy
+from slot *s* to slot *s* + 11. A ``DIV`` or
 ``SQRT`` issued while the unit is busy is dropped and sets the slot-conflict
 error bit. ``POLY`` is pipelined: issued in slot *s*, R is written at the end
 of slot *s* + 5. If a ``POLY`` result and a ``DIV`` or ``SQRT`` result meet
@@ -447,13 +448,15 @@ After reset both bits are 0.
 The tile keeps one subcarrier tag register (valid bit and 8-bit tag). It is
 loaded in slot ``tag_slot`` of every period from the feed register's valid
 and tag (``tag_src`` = 0) or from the eastbound link input's valid and tag
-(``tag_src`` = 1). A STOP word clears the valid bit at the end of the cycle
-in which it is in the tile's configuration bus register, ahead of a load in
-that cycle. The eastbound link output's valid and tag follow the tag
-register one cycle later. A result word takes the tag register's value when
-it is staged; while the tag register's valid bit is clear, no result word
-is staged, so bubbles, and the writes still in flight when a tile stops,
-write no result.
+(``tag_src`` = 1). The tag register takes its new value at the end of slot
+``tag_slot``; a word staged by a lane-3 write at that same edge takes the
+old value. A STOP word clears the valid bit at the end of the cycle in which
+it is in the tile's configuration bus register, ahead of a load in that
+cycle. The eastbound link output's valid and tag follow the tag register one
+cycle later. A result word takes the tag register's value when it is
+staged; while the tag register's valid bit is clear, no result word is
+staged, so bubbles, and the writes still in flight when a tile stops, write
+no result.
 
 Result bus
 ~~~~~~~~~~
@@ -473,7 +476,8 @@ Configuration bus
 A configuration word is 64 bits. Each tile registers the bus once and
 decrements the ``tile`` field of every word that it passes on, so the word
 is taken by the tile that it reaches with ``tile`` = 0, or by every tile if
-``all`` is set.
+``all`` is set. Every word acts at the end of the cycle in which it is in the
+tile's configuration bus register.
 
 .. list-table::
    :header-rows: 1
@@ -569,15 +573,20 @@ After reset a tile is stopped, every context and coefficient is 0,
 ``period`` reads 7, ``tag_slot`` and ``tag_src`` are 0, and the tag
 register's valid bit is clear. A ``COEF`` word for entry 48 or above is
 ignored. While ``res_out_valid`` is low, ``res_out_tag``, ``res_out_word``
-and ``res_out_data`` carry no meaning. An error raised in the same cycle as
-a ``CLRERR`` word stays set.
+and ``res_out_data`` carry no meaning.
 
 Error bits
 ~~~~~~~~~~
 
 ``tile_err[0]`` is the result-bus collision, ``tile_err[1]`` the slot
 conflict and ``tile_err[2]`` the write while running. They are sticky and
-cleared by reset or ``CLRERR``.
+cleared by reset or ``CLRERR``. A result-bus collision, an ALU context
+conflict, a write conflict and a write while running show in ``tile_err``
+from the cycle after the event (the output, issue, write or configuration
+cycle); a dropped divide, an SFU result clash and an SFU context conflict a
+cycle later. ``CLRERR`` clears the bits at the end of the cycle in which it
+is in the tile's configuration bus register, and an error raised in that
+cycle stays set.
 
 Top
 ---
@@ -599,8 +608,9 @@ framing error bit when the header's count is 0 or over 96, when ``in_last``
 comes before or after word 5 * count, or when ``in_first`` comes inside an
 open block. In the last case the word with ``in_first`` is taken as the
 header of a new block. After reset, and after any error, the writer drops
-words until the next ``in_first``. ``in_ready`` is low while both banks are
-full or waiting to be fed.
+words until the next ``in_first``. Outside a block, a word without
+``in_first`` is dropped without an error. ``in_ready`` is low while both
+banks are full or waiting to be fed.
 
 Feeder and feed strip
 ~~~~~~~~~~~~~~~~~~~~~
@@ -611,6 +621,8 @@ rows, and the tag of each subcarrier is its reserved row. Per subcarrier it
 reads the five words into staging registers, then in slot *s* of the period
 presents the feed word of table entry *s*: H row ``ft[s]``, entry ``ft[s]``
 of y, and the noise variance. A slot with no subcarrier carries valid = 0.
+The period that START opens carries no subcarrier, and the period in which a
+waiting block then starts is left to the implementation.
 Successive blocks follow with no gap. One plain register per tile carries
 the feed along the strip, so tile k sees each word k cycles after tile 0,
 in the same tile-local slot.
@@ -622,13 +634,21 @@ The two output SRAMs form one 256-row circular buffer of 128-bit rows (word
 0 of a row in one SRAM, word 1 in the other). The collector writes each
 result word from tile 7 into row ``tag``. It records which words of each row
 have arrived; a word for a row that is not reserved or that has already
-arrived is dropped and counted as an error. A block closes when both words
-of all its rows have arrived, or ``window`` cycles after its last subcarrier
-left the feeder. At closing, each missing word reads as zero and is counted
-as an error. The streamer sends the rows of closed blocks in order, with
-``out_first`` on a block's first row and ``out_last`` on its last, and frees
-each row as it is sent. Collector writes have priority on the SRAM ports; the
-streamer waits a cycle where a write takes the port.
+arrived is dropped and counted as an error. A word for a block that has
+closed is dropped and counted as an error. Blocks close in the order in
+which they started. A block closes when both words of all its rows have
+arrived, or when its window has run out. The window counts from the cycle
+*t* in which tile 0 is in the last slot of the block's last subcarrier: a
+word for the block that tile 7 puts on its result output in cycle *t* +
+``window`` or later is refused and counted as an error, and the block closes
+once its missing words have been counted. A block's window runs out only
+after every earlier block has closed. At closing, each missing word reads as
+zero and is counted as an error. A ``WINDOW`` write applies to blocks whose
+last subcarrier leaves the feeder after the core takes it. The streamer
+sends the rows of closed blocks in order, with ``out_first`` on a block's
+first row and ``out_last`` on its last, and frees each row as it is sent.
+Collector writes have priority on the SRAM ports; the streamer waits a cycle
+where a write takes the port.
 
 Coefficient store and loader
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -100,8 +100,8 @@ the slot that it names.
      - two contexts active in the slot being decoded (a one-cycle pulse)
 
 ``wb_valid`` is low for ``d_kind`` ``NONE`` and reserved kinds, for ops that
-write nothing and for ``MAC``, ``MSU`` and ``ACA`` outside the last slot of
-their window.
+write nothing and for accumulating operations outside the last slot of each
+group.
 
 ``sfu``
 ~~~~~~~
