@@ -565,3 +565,68 @@ def test_configuration_bus_hops_and_running_writes():
     assert [t.slot for t in array.tiles] == [(17 - k) % 32 for k in range(8)]
     array.run([(20, ops.cfg_command(ops.CFG_CLRERR))], [], 10)
     assert [t.err for t in array.tiles] == [0] * 8
+
+
+# STOP after clean traffic
+
+# tile 1's copies: (PE, slot, feed lane), lane k to result index k
+STOP_MOVES = [(0, 40, 0), (1, 40, 1), (2, 40, 2), (0, 41, 3), (0, 42, 4), (1, 42, 5), (2, 42, 6), (1, 43, 7)]
+
+
+def stop_drain_words():
+    """The stop_drain program at P = 64. Tile 1 loads its tag in slot 44,
+    after the MOVs to staging lane 3 issue in slots 41 and 43."""
+    words = [ops.cfg_period(64), ops.cfg_tagcfg(1, 44, 0)]
+    contexts = [0, 0, 0]
+    for pe, slot, lane in STOP_MOVES:
+        ctx = AluContext(start=slot, op=ops.MOV, a_kind=ops.SRC_FEED, a_idx=lane,
+                         d_kind=ops.DST_RES, d_idx=lane)
+        words += ops.cfg_alu_ctx(1, pe, contexts[pe], ctx)
+        contexts[pe] += 1
+    words.append(ops.cfg_command(ops.CFG_START))
+    return words
+
+
+class TagKeptOnStop(phasmid_array.Array):
+    """The array with a tag register that keeps its valid bit through STOP."""
+
+    def step(self, cfg_word=None, feed_word=None):
+        kept = []
+        for tile in self.tiles:
+            valid, word = tile.cfg
+            taken = ConfigWord.decode(word)
+            if valid and taken.kind == ops.CFG_STOP and (taken.all or taken.tile == 0):
+                tag = tile.tag
+                if tile.running and tile.slot == tile.tag_slot:
+                    tag = tile.west_in[:2] if tile.tag_src else tile.feed[:2]
+                kept.append((tile, tag))
+        super().step(cfg_word, feed_word)
+        for tile, tag in kept:
+            tile.tag = tag
+
+
+@pytest.mark.parametrize("array_class, strays", [
+    (phasmid_array.Array, []),
+    # the STOP word in tile 1 in its slots 41 to 43 of the next period, while the tag is valid
+    (TagKeptOnStop, [47, 48, 49]),
+])
+def test_stop_after_a_row_stages_nothing(array_class, strays):
+    words = stop_drain_words()
+    lanes = tuple(range(100, 111))
+    feed = [None] * len(words) + [(1, 9, lanes)] * 64
+    row = [(9, 0, lanes[:4]), (9, 1, lanes[4:8])]
+    clean = phasmid_array.Array(3).run(words, feed, len(feed) + 128)
+    assert [(r.tag, r.word, r.lanes) for r in clean.results] == row
+    row_cycle = clean.results[-1].cycle
+
+    # a STOP on tile 0's input d cycles after word 1 has left tile 7
+    found = []
+    for d in range(64):
+        config = list(enumerate(words)) + [(row_cycle + d, ops.cfg_command(ops.CFG_STOP))]
+        array = array_class(3)
+        result = array.run(config, feed, row_cycle + d + 80)
+        assert [(r.tag, r.word, r.lanes) for r in result.results[:2]] == row
+        assert not any(tile.running for tile in array.tiles)
+        if len(result.results) > 2:
+            found.append(d)
+    assert found == strays

@@ -456,6 +456,28 @@ def stray_word():
     return alu(7, 2, 0, **extra), alu(7, 2, 0, **dict(extra, en=0))
 
 
+# tile 1's copies for the stop_drain run: (PE, slot, feed lane), lane k to result index k
+STOP_MOVES = [(0, 40, 0), (1, 40, 1), (2, 40, 2), (0, 41, 3), (0, 42, 4), (1, 42, 5), (2, 42, 6), (1, 43, 7)]
+
+
+def stop_kernel():
+    """Tile 1 copies eight feed lanes into its result words at P = 64 and
+    loads its tag in slot 44. The writes to staging lane 3, issued in slots
+    41 and 43, are written after that load, at the end of slots 46 and 48,
+    so a STOP that reaches the tile in slots 41 to 43 leaves them in flight."""
+    words = tagcfg(1, 44, 0)
+    contexts = [0, 0, 0]
+    for pe, slot, lane in STOP_MOVES:
+        words += alu(1, pe, contexts[pe], **mov(ops.SRC_FEED, lane, 0, ops.DST_RES, lane, 0, slot, 1))
+        contexts[pe] += 1
+    feed_table = [s % 4 for s in range(64)]
+    kernel = Kernel(words, 64, feed_table)
+
+    def intended(subcarrier):
+        return [subcarrier.feed_lanes(feed_table[slot])[lane] for _, slot, lane in STOP_MOVES]
+    return kernel, intended
+
+
 def links_kernel():
     """Tile 3 sends lanes east to tile 4, which returns them west. Tile 3 reads
     the westbound lane in slots 14 to 17 (sent in 6 to 9) and tile 4 reads the
@@ -1085,6 +1107,17 @@ def make_pipe_cases(rng):
     case.write()
 
 
+def make_stop_case(rng):
+    """One block of one subcarrier for each STOP delay of the stop_drain run."""
+    kernel, intended = stop_kernel()
+    window = kernel.window([random_subcarrier(rng, 8)] * 2)
+    kernel.program("stop_drain", window).write_file()
+
+    case = Case("stop_drain")
+    add_blocks(case, kernel, [random_block(rng, 1) for _ in range(64)], intended)
+    case.write()
+
+
 def make_directed(name, kernel, subcarrier_blocks, intended=None):
     window = kernel.window(subcarrier_blocks[0][0][:2] * 2)
     program = kernel.program(name, window)
@@ -1240,6 +1273,7 @@ def main():
     make_pipe_cases(rng)
     make_directed_cases(rng, random.Random(args.seed + 1000))
     make_poly_case(rng)
+    make_stop_case(random.Random(args.seed + 3000))
     try:
         make_mmse_cases(rng)
     except NotImplementedError:
