@@ -19,7 +19,7 @@ Testbench
      - Role
    * - ``tb/phasmid_tb.sv``
      - ``phasmid_tb``
-     - clocks, resets, the design, monitors and scoreboard, the twelve runs
+     - clocks, resets, the design, monitors and scoreboard, the runs
    * - ``tb/apb_master.sv``
      - ``apb_master``
      - APB requester, one access at a time, dropped when ``presetn`` falls
@@ -175,7 +175,8 @@ the design review that the run covers.
        96-subcarrier block is fed: that block comes out whole before
        ``STATUS`` shows the array stopped, no block starts while stopped,
        and after START the next block cannot come out sooner than a whole
-       block's feeding time. START while running changes nothing.
+       block's feeding time. START while running changes nothing. The run
+       ends with the ``stop_drain`` sequence after a core reset.
      - R9, S4
    * - ``collector``
      - Sixteen blocks of one subcarrier back to back at P = 32, with the
@@ -195,9 +196,30 @@ the design review that the run covers.
        function 5 into tile 7 alone, and a POLY program on tiles 6 and 7
        shows which tile holds which function.
      - R9
+   * - ``stop_drain``
+     - Sixty-four blocks of one subcarrier at P = 64, each run alone: START,
+       the block, then STOP written d cycles after its row was taken, for d
+       = 0 to 63. Tile 1 stages both result words with MOVs issued in slots
+       40 to 43 and loads its tag in slot 44, so a STOP that reaches it in
+       slots 41 to 43 of the next period finds writes to staging lane 3 in
+       flight. Once ``STATUS`` shows the array stopped, ``ERROR`` must read
+       0, ``irq`` must stay low with ``IRQ_EN`` bit 1 set, every row is
+       exact, and no extra row comes out.
+     - S4, R10
 
-All twelve runs together take about 14 s in Verilator
-(``verilator --binary --timing``), of which ``arith`` takes 4 s.
+The sign-off command takes twelve runs at most, so ``stop_drain`` is not
+in its list, and ``run_control`` repeats the sequence instead. All twelve
+runs together take about 14 s in Verilator
+(``verilator --binary --timing``), of which ``arith`` takes 4 s, and
+``stop_drain`` alone takes 1 s (31 us of simulated time).
+
+An APB write starts on a ``pclk`` edge, so in ``stop_drain`` the STOP
+reaches the tiles in steps of about 8.5 ``clk`` cycles as d grows. At the
+present latency of the command crossing it reaches tile 1 in slots 41 and
+42 for eight or nine values of d. A change of a few cycles in that latency
+can move these points out of the three slots that matter. The model test
+``test_stop_after_a_row_stages_nothing`` steps the STOP through every
+cycle of the period instead.
 
 Edge programs
 ~~~~~~~~~~~~~
@@ -334,6 +356,10 @@ line that names the command that wrote them.
    * - ``poly``
      - 32
      - coefficient rows, LOAD and the POLY program of the ``apb`` run
+   * - ``stop_drain``
+     - 64
+     - tile 1 copies eight feed lanes into its result words in slots 40 to
+       43 and loads its tag in slot 44
 
 Readings of the specification
 -----------------------------
@@ -427,6 +453,11 @@ Each check was seen to fail on a copy of the RTL with one fault planted.
    * - a ``PERIOD`` word taken by a tile that refuses it
      - ``arith``
      - the last ``arith_sat`` block comes out with tile 0's rows
+   * - the tag register's valid bit kept through STOP (the RTL before
+       its mend, whose command crossing also differs)
+     - ``stop_drain``, ``run_control``
+     - ``ERROR`` reads 0x02 and ``irq`` is high for eight or nine values of
+       d, from 12 or 13 to 20
 
 Surviving mutants
 -----------------

@@ -1245,6 +1245,10 @@ module phasmid_tb;
     wait_drained(60000);
     check_errors(6'h00, 6'h3F);
     stop_array(400);
+
+    // Sign-off takes twelve runs at most, so the stop_drain sequence also
+    // ends this run, after a core reset.
+    stop_after_rows(0);
   endtask
 
   // 11: a stray result word costs one block only
@@ -1369,6 +1373,67 @@ module phasmid_tb;
     run_section();
   endtask
 
+  // 13: STOP after clean traffic stages no word
+  // Each block is run alone and ended by a STOP written d cycles after its
+  // row was taken, for d = 0 to 63. The write starts on a pclk edge, so the
+  // STOP reaches the tiles in steps of about 8.5 cycles, not one.
+  bit irq_watch = 0;
+  bit irq_seen = 0;
+
+  always @(posedge pclk) begin
+    if (irq_watch && irq === 1'b1)
+      irq_seen = 1;
+  end
+
+  task automatic stop_after_rows(input bit first);
+    logic [31:0] error_bits;
+    int done;
+
+    if (!first) begin
+      pulse_core_reset();
+      wait_ports_open();
+    end
+    wait_core_ready();
+    run_program("stop_drain");
+    load_case("stop_drain");
+    apb_write(RegIrqEn, 32'h2);
+    irq_watch = 1;
+    done = blocks_out;
+
+    for (int d = 0; d < block_count; d++) begin
+      start_array();
+      play_blocks(d, d);
+      wait_blocks(done + d + 1, 5000);
+      repeat (d) @(posedge clk);
+      stop_array(400);
+
+      // Writes in flight at the STOP can stage a word that reaches the
+      // collector after the STOP word has come back, so ERROR is read later.
+      repeat (32) @(posedge clk);
+      apb_read(RegError, error_bits);
+      if (error_bits[5:0] !== 6'h00 || irq_seen) begin
+        fail($sformatf("STOP written %0d cycles after the row: ERROR 0x%02h, irq %s",
+                       d, error_bits[5:0], irq_seen ? "raised" : "low"));
+        apb_write(RegError, 32'h3F);
+        repeat (4) @(posedge pclk);
+        irq_seen = 0;
+      end
+    end
+
+    irq_watch = 0;
+    apb_write(RegIrqEn, 32'h0);
+    wait_drained(2000);
+    check_errors(6'h00, 6'h3F);
+    if (blocks_out != done + block_count)
+      fail($sformatf("%0d of %0d blocks came out", blocks_out - done, block_count));
+  endtask
+
+  task automatic test_stop_drain();
+    watchdog_ns = 60000.0;
+    bring_up();
+    stop_after_rows(1);
+  endtask
+
   // test selection
   initial begin
     if (!$value$plusargs("test=%s", test_name))
@@ -1386,6 +1451,7 @@ module phasmid_tb;
       "run_control": test_run_control();
       "collector": test_collector();
       "apb": test_apb();
+      "stop_drain": test_stop_drain();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();
