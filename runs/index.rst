@@ -418,3 +418,13 @@ that involve the SRAMs rest on their typical-only models and are estimates.
      - 
      - 
      - fails on the crossing before the mend (24 checks), passes on d0c2352
+   * - stop-drain-1
+     - 6315479
+     - RTL
+     - bench with STOP written 0 to 63 cycles after a clean row, model test at every cycle
+     - 
+     - 
+     - 
+     - 
+     - 
+     - fails on the RTL before the tag mend (8 or 9 of 64 delays, ERROR 0x02), passes on 6315479
