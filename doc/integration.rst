@@ -5,9 +5,8 @@ Phasmid-CGRA integration notes
 places 16 times beside the channel estimator and the demapper, both to its
 south. It contains eight copies of the hard tile ``phasmid_tile``, which the
 block's GDS and netlist already hold, so the chip sees only
-``phasmid_top``. The figures here come from run make-signoff-5, whose
-layouts and timing repeat those of make-signoff-2 to make-signoff-4
-exactly, unless a line says otherwise.
+``phasmid_top``. The figures here come from run make-signoff-6 (commit
+6315479) unless a line says otherwise.
 
 Both levels are signed off: every check of the sign-off command passes,
 and the configuration image equalizes one subcarrier every 32 cycles per
@@ -90,8 +89,8 @@ Clocks
      - Notes
    * - ``clk``
      - 850 MHz
-     - insertion 442.9 ps after the 5% late derate (limit 595 ps), skew
-       28.1 ps across tiles and top at SS
+     - insertion 463.8 ps after the 5% late derate (limit 595 ps), skew
+       30.2 ps across tiles and top at SS
    * - ``pclk``
      - 100 MHz
      - asynchronous to ``clk``; every crossing is inside the block
@@ -136,21 +135,27 @@ an SRAM, in the block and in its models, is an estimate.
 
 The models are written without derates, so the chip applies its own cell
 derates to their arcs as to any cell. Read that way, each model's port
-slacks match its block's within 5.4 ps in both modes at SS and FF (run
-model-timing-1, ``make model-timing``). The reset bounds are the exception:
-they ignore clock latency, which the model's setup arcs hold, so a chip
-run reads up to 152 ps (``rst_n``) and 79 ps (``presetn``) more slack there
-than the block has. The block's own bound leaves 1023 ps and 1109 ps at SS,
-and the chip's wire to those pins must fit within that.
+slacks match its block's within 5.8 ps in both modes at SS and FF, with
+two exceptions (run make-signoff-6, ``make model-timing``). A setup or hold
+constraint arc holds the block's clock branch and input path together, and
+a cell delay derate does not reach it. At SS the tile's model therefore
+reads the slack of a few ``east_in_data`` inputs, whose link registers sit
+at the end of a 206 ps clock branch, up to 7.4 ps more optimistically for
+hold and up to 7.4 ps more pessimistically for setup than the tile. At FF,
+where hold binds, it stays within 5 ps. The reset bounds ignore clock
+latency, which the model's setup arcs hold, so a chip run reads up to 80 ps
+(``rst_n``) and 80 ps (``presetn``) more slack there than the block has.
+The block's own bound leaves 1092 ps and 1107 ps at SS, and the chip's
+wire to those pins must fit within that.
 
 Supply and power
 ----------------
 
 The specification's 3% static drop per rail is shared out as 2.5% for the
-top and 0.5% for each tile. The block measured 1.28% and 0.23%, with the
+top and 0.5% for each tile. The block measured 1.28% and 0.21%, with the
 specification's SRAM estimates of 3 mW per 256x128 and 2 mW per 256x64
 macro. With the sign-off workload (the full kernel at P = 32) the block
-draws 75.2 mW with its tiles, and the tile's own sign-off gives 4.25 mW a
+draws 75.4 mW with its tiles, and the tile's own sign-off gives 4.26 mW a
 tile. The chip's own drop up to the M9 pins is outside this share.
 
 Resets and bring-up

@@ -428,3 +428,13 @@ that involve the SRAMs rest on their typical-only models and are estimates.
      - 
      - 
      - fails on the RTL before the tag mend (8 or 9 of 64 delays, ERROR 0x02), passes on 6315479
+   * - make-signoff-6
+     - 6315479
+     - both
+     - make signoff from a clean checkout after the tag and crossing mends: both levels laid out again, sign-off, own checks, hand-off set, model timing
+     - +50.5 ps tile, +118.8 ps top, +38.2 ps flat
+     - 0
+     - +4.4 ps tile, +7.5 ps top, +10.0 ps flat (FF)
+     - 0
+     - 0 (sign-off drc, sampled windows)
+     - SIGNOFF PASS at both levels; power 4.26 and 75.4 mW; the model timing check fails for the tile at SS (hold up to 7.4 ps optimistic, tolerance 5 ps); 53 minutes

@@ -1,28 +1,28 @@
 name,figure,value
 phasmid_tile,bench_cycles_per_subcarrier,32
-phasmid_tile,cell_area_um2,3589.77
+phasmid_tile,cell_area_um2,3586.62
 phasmid_tile,core_area_um2,6243.42
 phasmid_tile,die_area_um2,6447.47
 phasmid_tile,excepted_endpoints,0
 phasmid_tile,exceptions,2
-phasmid_tile,hold_slack_ns,0.005786
+phasmid_tile,hold_slack_ns,0.004431
 phasmid_tile,period_ns,1.176
-phasmid_tile,power_mw,4.24976
-phasmid_tile,setup_slack_ns,0.053126
-phasmid_tile,synth_cells,18990
+phasmid_tile,power_mw,4.26243
+phasmid_tile,setup_slack_ns,0.050452
+phasmid_tile,synth_cells,18935
 phasmid_tile,timed_endpoints,20328
-phasmid_tile,wire_length_um,129207
+phasmid_tile,wire_length_um,127252
 phasmid_top,bench_cycles_per_subcarrier,32
-phasmid_top,cell_area_um2,3449.95
+phasmid_top,cell_area_um2,3440.36
 phasmid_top,core_area_um2,40089.2
 phasmid_top,die_area_um2,102805
 phasmid_top,excepted_endpoints,552
 phasmid_top,exceptions,10
-phasmid_top,hold_slack_ns,0.005395
+phasmid_top,hold_slack_ns,0.007534
 phasmid_top,max_delays_ns,1.176
 phasmid_top,period_ns,1.176
-phasmid_top,power_mw,75.2416
-phasmid_top,setup_slack_ns,0.116253
-phasmid_top,synth_cells,15535
+phasmid_top,power_mw,75.4088
+phasmid_top,setup_slack_ns,0.118843
+phasmid_top,synth_cells,15524
 phasmid_top,timed_endpoints,29015
-phasmid_top,wire_length_um,337074
+phasmid_top,wire_length_um,341676
