@@ -438,3 +438,13 @@ that involve the SRAMs rest on their typical-only models and are estimates.
      - 0
      - 0 (sign-off drc, sampled windows)
      - SIGNOFF PASS at both levels; power 4.26 and 75.4 mW; the model timing check fails for the tile at SS (hold up to 7.4 ps optimistic, tolerance 5 ps); 53 minutes
+   * - release-2
+     - 4671951
+     - both
+     - sign-off with the release bars on the layouts of make-signoff-6
+     - as make-signoff-6
+     - 0
+     - as make-signoff-6
+     - 0
+     - 0 (sign-off drc, sampled windows)
+     - SIGNOFF PASS at both levels with nothing open; every recorded figure repeated
