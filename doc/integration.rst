@@ -205,8 +205,12 @@ What is estimated or unchecked
 ------------------------------
 
 - DRC covers the windows that the sign-off command samples: every one of
-  the tile's 70 windows, but 1072 of the top's 1075, over all draws run so
-  far (runs drc-draws-1 to drc-draws-4), all clean.
+  the tile's 70 windows, but 708 of the top's 1075, over all draws run on
+  these layouts (run drc-draws-5), all clean. The other 367 top windows
+  must be checked by the chip's own DRC.
+- The tile's timing model at SS reads the hold slack of nine
+  ``east_in_data`` inputs up to 7.4 ps more optimistically than the tile
+  (see Port timing).
 - SRAM timing and the block's drop rest on the kit's typical-only SRAM
   views and on the specification's SRAM power estimates.
 - The kernel is mapped for three ALU PEs only, the configuration that the

@@ -448,3 +448,13 @@ that involve the SRAMs rest on their typical-only models and are estimates.
      - 0
      - 0 (sign-off drc, sampled windows)
      - SIGNOFF PASS at both levels with nothing open; every recorded figure repeated
+   * - drc-draws-5
+     - layouts of make-signoff-6
+     - both
+     - further DRC draws of the sign-off command
+     - 
+     - 
+     - 
+     - 
+     - 0 in 7 tile and 9 top draws: 70 of 70 tile windows, 708 of 1075 top windows
+     - the earlier draws were on the layouts before the mends
