@@ -41,7 +41,12 @@ Each top draw took 55 to 61 minutes and each tile draw 9 to 10. The top
 draws added 93, 83, 68 and 59 new windows in the first round and 59, 44, 41
 and 41 in the second; the sample is far from uniform, so new windows came
 more slowly than independent draws would give. Seeds 2014 and 2017 to 2020
-of the tile were screened and stopped. The markers in the rules that stock
+of the tile were screened and stopped. A fault in the first screening
+script counted the top's running windows against tile draws, which stopped
+seed 2016 once although it held a new window; it was run again to the end,
+and the top draws of the second round may have been credited with a few
+new windows too few, which only affected the decision to keep them (all
+four were kept). The markers in the rules that stock
 blocks also break (147,891 to 152,821 a top draw, 15,128 to 16,120 a tile
 draw) are not judged by the command and were not read.
 

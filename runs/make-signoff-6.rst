@@ -26,7 +26,8 @@ Both levels are signed off, on the bench with the new ``stop_drain``
 sequence, and every own check before the model timing check passed: flat
 timing in both modes at SS and FF, clock balance, Vt share, scan chains and
 their shift, the reset run, pin alignment and the floorplan checks. The
-hand-off set was written. The figures moved by a few picoseconds:
+hand-off set was written. Most figures moved by a few picoseconds, the
+clock insertion by 21 ps:
 
 .. list-table::
    :header-rows: 1
@@ -94,16 +95,18 @@ the early derate shortens the data path, so the hold check loses 17.3 ps to
 the derates on ``east_in_data[25]`` (-105.6 ps against -88.3 ps without
 them). The model holds the branch and the data path inside one hold
 constraint arc, which a cell delay derate does not reach, so only the part
-of the path outside the model is derated. The remaining 7.4 ps is about 5%
-of the clock branch, which is longer here than in the layout that
-model-timing-1 measured (at most 4.6 ps there). The slacks are against the
+of the path outside the model is derated. The remaining 7.4 ps is the
+derate on the part of the branch and path inside the model. In the layout
+that model-timing-1 measured, the same difference was at most 4.6 ps; we
+did not compare the two layouts' clock branches. The slacks are against the
 clock edge at the tile's pin, not sign-off slacks. Hold binds at FF, where
 the model stays within the tolerance, and the flat timing of the top with
 every tile netlist passes hold by +10.0 ps at FF and +34.8 ps at SS.
 
 ``make signoff`` therefore ends with an error until the tile's model holds
 the derates on its check arcs or the link registers' clock branch gets
-shorter. The check stays as it is and is listed in the README as open. The
+shorter. The check stays as it is, and the miss is listed in the README
+and in ``signoff/pending`` (``model_timing_tile_ss``). The
 other model timing sessions were run afterwards with ``make -k
 model-timing`` on the same build: tile FF and top SS and FF passed.
 
