@@ -297,6 +297,30 @@ if is_top:
                         off_track.append(f"{plain(tile.getName())}/{mterm.getName()} on {layer.getName()}")
     check(not off_track, "every tile signal pin on a track of the top" + listed(off_track))
 
+# Port nets
+# Every cell on a signal port's net stands within PORT_NET_LIMIT of the pin,
+# so that the timing view's lumped pin load holds no long wire. Clock ports
+# count once the tree is built, from the 4_ stages on.
+limit = round(float(env["PORT_NET_LIMIT"]) * dbu)
+clock_ports = set(words("CLOCK_PORTS")) if stage < "4" else set()
+far = []
+worst = 0
+for name, bterm in sorted(bterms.items()):
+    net = bterm.getNet()
+    boxes = pin_boxes(bterm)
+    if name in clock_ports or net is None or not boxes:
+        continue
+    px = (boxes[0].xMin() + boxes[0].xMax()) // 2
+    py = (boxes[0].yMin() + boxes[0].yMax()) // 2
+    for iterm in net.getITerms():
+        box = iterm.getInst().getBBox()
+        distance = abs((box.xMin() + box.xMax()) // 2 - px) + abs((box.yMin() + box.yMax()) // 2 - py)
+        worst = max(worst, distance)
+        if distance > limit:
+            far.append(f"{name} to {plain(iterm.getInst().getName())} {um(distance):.1f} um")
+check(not far, f"every port net's cells within {um(limit):.1f} um of the pin (furthest {um(worst):.1f} um)"
+      + listed(far))
+
 # Supplies
 unpowered = []
 for inst in insts:

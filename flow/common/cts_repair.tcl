@@ -1,6 +1,7 @@
 # Timing repair on the built tree
 
 source [file join [file dirname [info script]] scan_restitch.tcl]
+source [file join [file dirname [info script]] clock_port_buffer.tcl]
 
 # Port budgets count from the mean clock arrival at the registers, which
 # only the built tree gives, so the constraints are read again.

@@ -95,3 +95,5 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 close $record
 global_connect
+
+source [file join [file dirname [info script]] port_buffers.tcl]

@@ -31,9 +31,15 @@ foreach liberty $::env([string toupper $corner]_LIB_FILES) {
 }
 read_db $results/$stage.odb
 
-# Constraints of the flow's mode
-# That mode leaves scan_en and test_mode free, so the model keeps the scan
-# arcs that the top times in shift. ::timing_view drops the SDC's drivers.
+# Constraints of the func mode
+# With scan_en held low, gates inside the block whose inputs then carry one
+# signal switch as one, which shortens their early delays; a view written
+# with scan_en free misses that, and read a tile's input hold 5.3 ps better
+# than the block at SS. The scan flops' scan-input checks do not depend on
+# scan_en, so the view keeps the arcs that the top times in shift; only the
+# arcs of scan_en and test_mode themselves go, which no sign-off mode times.
+# ::timing_view drops the SDC's drivers.
+set ::env(SIGNOFF_MODE) func
 set ::timing_view 1
 if {$stage ne "3_place"} {
   set ::clock_tree_built 1

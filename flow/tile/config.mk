@@ -84,6 +84,10 @@ export MACRO_ORIENTATION = R0
 export CLOCK_GATE_CELLS = ICG*
 export SCAN_DATA_PIN = SI
 export SCAN_ENABLE_PIN = SE
+# Port buffers stand at their pins (port_buffers.tcl), and the clock's
+# buffer too once the tree is built (clock_port_buffer.tcl).
+export PORT_NET_LIMIT = 10
+export CLOCK_PORTS = clk
 
 # Placement
 export PLACE_DENSITY = 0.64

@@ -110,6 +110,10 @@ export MACRO_ORIENTATION = phasmid_tile:R0 fakeram_*:R0,MY
 export CLOCK_GATE_CELLS = ICG*
 export SCAN_DATA_PIN = SI
 export SCAN_ENABLE_PIN = SE
+# Port buffers stand at their pins (port_buffers.tcl), and the clock's
+# buffer too once the tree is built (clock_port_buffer.tcl).
+export PORT_NET_LIMIT = 10
+export CLOCK_PORTS = clk pclk
 export SYNC_FIRST_STAGE = *sync_q1*
 
 # Scan flops after the floorplan
@@ -148,7 +152,7 @@ export SCAN_PORT_BUFFER = BUFx3_ASAP7_75t_L
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export SRAM_MASTER_PATTERN = fakeram_*
 export MACRO_CLOCK_PIN = clk
-export TILE_CLOCK_LATENCY = 186
+export TILE_CLOCK_LATENCY = 204
 export PRE_CTS_TCL = $(TOP_DIR)/cts_setup.tcl
 export POST_CTS_TCL = $(TOP_DIR)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -25,3 +25,5 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 utl::info FLW 891 [format "Clock pins of %d tiles and %d SRAMs taken off the clock nets." \
   [llength [dict get $::macro_clock_pins tile]] [llength [dict get $::macro_clock_pins sram]]]
+
+source [file join [file dirname [info script]] .. common lock_port_buffers.tcl]

@@ -210,3 +210,5 @@ close $record
 
 # Supply pins of the new port buffers
 global_connect
+
+source [file join [file dirname [info script]] .. common port_buffers.tcl]
