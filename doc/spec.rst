@@ -756,17 +756,17 @@ Clocking
 
 ``clk`` enters on the west edge. An H-tree of LVT buffers on M6 and M7 in
 the strip's top row brings it to each tile's clock pin with the same wire
-and cells, and each tile builds its own tree below its pin (216 ps at the
-latest, budget 260 ps). The strip's registers have a tree of their own that
-trails the tile pins by the tile's mean latency, so that registers of both
-levels see the clock together, and each SRAM has a buffer fed from its
-nearest register leaf. The budgets are 565 ps of insertion before the 5%
-late derate (280 ps trunk, 260 ps tile, 25 ps in hand), 595 ps after it,
-100 ps of skew across both levels, and 30 ps between neighbouring tiles'
-clock pins. The tile's link hold budget covers that pin imbalance plus the
-derate of the neighbour's tree and of the trunk the two tiles do not share,
-71 ps in all. ``pclk`` has its own tree at the west end. The measured
-figures are in the README and run make-signoff-5.
+and cells, and each tile builds its own tree below its pin (budget 260 ps).
+The strip's registers have a tree of their own that trails the tile pins by
+the tile's mean latency, so that registers of both levels see the clock
+together, and each SRAM has a buffer fed from its nearest register leaf.
+The budgets are 565 ps of insertion before the 5% late derate (280 ps
+trunk, 260 ps tile, 25 ps in hand), 595 ps after it, 100 ps of skew across
+both levels, and 30 ps between neighbouring tiles' clock pins. The tile's
+link hold budget covers that pin imbalance plus the derate of the
+neighbour's tree and of the trunk the two tiles do not share, 71 ps in all.
+``pclk`` has its own tree at the west end. The measured figures are in the
+README and run make-signoff-7.
 
 Sizing and freeze
 -----------------
@@ -774,7 +774,7 @@ Sizing and freeze
 The first synthesis gave 18,968 cells per tile with three ALU PEs and
 14,268 with two, against a plan of 26,000, so ``ALU_PES`` is 3 (run
 tile-place-1). The RTL was frozen at commit cf967e7, the RTL that the first
-sign-off of both levels judged, and has changed once since, at d705005, to
-add ``MACN`` and ``MSUN``, which the kernel mapping needed. The kernel
-mapping document describes the configuration image: the whole kernel at
-P = 32, one subcarrier every 32 cycles, as the plan asks of three ALU PEs.
+sign-off of both levels judged; the README's RTL freeze section lists the
+changes since. The kernel mapping document describes the configuration
+image: the whole kernel at P = 32, one subcarrier every 32 cycles, as the
+plan asks of three ALU PEs.
