@@ -5,8 +5,8 @@ Phasmid-CGRA integration notes
 places 16 times beside the channel estimator and the demapper, both to its
 south. It contains eight copies of the hard tile ``phasmid_tile``, which the
 block's GDS and netlist already hold, so the chip sees only
-``phasmid_top``. The figures here come from run make-signoff-6 (commit
-6315479) unless a line says otherwise.
+``phasmid_top``. The figures here come from run make-signoff-7 (commit
+5a9f6af) unless a line says otherwise.
 
 Both levels are signed off: every check of the sign-off command passes,
 and the configuration image equalizes one subcarrier every 32 cycles per
@@ -89,8 +89,8 @@ Clocks
      - Notes
    * - ``clk``
      - 850 MHz
-     - insertion 463.8 ps after the 5% late derate (limit 595 ps), skew
-       30.2 ps across tiles and top at SS
+     - insertion 497.1 ps after the 5% late derate (limit 595 ps), skew
+       60.0 ps across tiles and top at SS
    * - ``pclk``
      - 100 MHz
      - asynchronous to ``clk``; every crossing is inside the block
@@ -133,29 +133,27 @@ because the block checks no hold on them. The SRAMs have
 typical-only timing views in the kit, so every path that starts or ends at
 an SRAM, in the block and in its models, is an estimate.
 
-The models are written without derates, so the chip applies its own cell
-derates to their arcs as to any cell. Read that way, each model's port
-slacks match its block's within 5.8 ps in both modes at SS and FF, with
-two exceptions (run make-signoff-6, ``make model-timing``). A setup or hold
-constraint arc holds the block's clock branch and input path together, and
-a cell delay derate does not reach it. At SS the tile's model therefore
-reads the slack of a few ``east_in_data`` inputs, whose link registers sit
-at the end of a 206 ps clock branch, up to 7.4 ps more optimistically for
-hold and up to 7.4 ps more pessimistically for setup than the tile. At FF,
-where hold binds, it stays within 5 ps. The reset bounds ignore clock
-latency, which the model's setup arcs hold, so a chip run reads up to 80 ps
-(``rst_n``) and 80 ps (``presetn``) more slack there than the block has.
-The block's own bound leaves 1092 ps and 1107 ps at SS, and the chip's
-wire to those pins must fit within that.
+The models are written in the func mode. Read with the block's own
+constraints, 5% cell and net derates included, each model's port slacks
+match its block's within 0.1 ps on the optimistic side and 5.3 ps on the
+pessimistic side, in both modes at SS and FF (run make-signoff-7, ``make
+model-timing``). Each port's buffer and each clock pin's buffer stand
+within 3.1 um of their pins, so the pins' capacitances hold no long wire.
+The models have no arcs for ``scan_en`` and ``test_mode``, which both modes
+hold constant and which change only between shift and capture.
+The reset bounds ignore clock latency, which the model's setup arcs hold,
+so a chip run reads up to 98 ps (``rst_n``) and 97 ps (``presetn``) more
+slack there than the block has. The block's own bound leaves 1089 ps and
+1108 ps at SS, and the chip's wire to those pins must fit within that.
 
 Supply and power
 ----------------
 
 The specification's 3% static drop per rail is shared out as 2.5% for the
-top and 0.5% for each tile. The block measured 1.28% and 0.21%, with the
+top and 0.5% for each tile. The block measured 1.28% and 0.24%, with the
 specification's SRAM estimates of 3 mW per 256x128 and 2 mW per 256x64
 macro. With the sign-off workload (the full kernel at P = 32) the block
-draws 75.4 mW with its tiles, and the tile's own sign-off gives 4.26 mW a
+draws 76.5 mW with its tiles, and the tile's own sign-off gives 4.42 mW a
 tile. The chip's own drop up to the M9 pins is outside this share.
 
 Resets and bring-up
@@ -208,9 +206,6 @@ What is estimated or unchecked
   the tile's 70 windows, but 708 of the top's 1075, over all draws run on
   these layouts (run drc-draws-5), all clean. The other 367 top windows
   must be checked by the chip's own DRC.
-- The tile's timing model at SS reads the hold slack of nine
-  ``east_in_data`` inputs up to 7.4 ps more optimistically than the tile
-  (see Port timing).
 - SRAM timing and the block's drop rest on the kit's typical-only SRAM
   views and on the specification's SRAM power estimates.
 - The kernel is mapped for three ALU PEs only, the configuration that the

@@ -458,3 +458,23 @@ that involve the SRAMs rest on their typical-only models and are estimates.
      - 
      - 0 in 7 tile and 9 top draws: 70 of 70 tile windows, 708 of 1075 top windows
      - the earlier draws were on the layouts before the mends
+   * - model-timing-2
+     - layouts of 6315479 and 5a9f6af in the working tree
+     - both
+     - why the tile's SS model missed: path reports, port net lengths, views written per mode
+     - 
+     - 
+     - 
+     - 
+     - 
+     - cause: drivers of long port nets seen as lumped loads (7.2 ps), then gates switching as one under scan_en = 0 (5.3 ps), not the derates; after the mends every model within 0.1 ps optimistic
+   * - make-signoff-7
+     - 5a9f6af
+     - both
+     - make signoff from a clean checkout with port and clock buffers at their pins and views in the func mode
+     - +66.1 ps tile, +133.9 ps top, +55.0 ps flat
+     - 0
+     - +9.2 ps tile, +8.5 ps top, +3.9 ps flat (FF)
+     - 0
+     - 0 (sign-off drc, sampled windows)
+     - SIGNOFF PASS at both levels and every own check, model timing included (0.1 ps); skew 60.0 ps; power 4.42 and 76.5 mW; 59 minutes

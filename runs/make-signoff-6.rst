@@ -88,6 +88,10 @@ reads the hold slack of nine ``east_in_data`` inputs 5.4 to 7.4 ps more
 optimistically than the block, in both modes, so the check fails there. We
 left the tolerance as it was.
 
+The cause given in the next paragraph is wrong. Path reports on this
+run's layout (run model-timing-2) trace the difference to the drivers of
+long port nets, which the model holds as lumped pin loads.
+
 Each of these inputs goes through an input buffer and one gate to a link
 register (``u_link.east_link_data``), which sits at the end of a clock
 branch of 206 ps. In the block the 5% late derate lengthens that branch and
