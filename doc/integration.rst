@@ -203,8 +203,8 @@ What is estimated or unchecked
 ------------------------------
 
 - DRC covers the windows that the sign-off command samples: every one of
-  the tile's 70 windows, but 708 of the top's 1075, over all draws run on
-  these layouts (run drc-draws-5), all clean. The other 367 top windows
+  the tile's 70 windows, but 605 of the top's 1075, over all draws run on
+  these layouts (run drc-draws-6), all clean. The other 470 top windows
   must be checked by the chip's own DRC.
 - SRAM timing and the block's drop rest on the kit's typical-only SRAM
   views and on the specification's SRAM power estimates.

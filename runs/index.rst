@@ -478,3 +478,23 @@ that involve the SRAMs rest on their typical-only models and are estimates.
      - 0
      - 0 (sign-off drc, sampled windows)
      - SIGNOFF PASS at both levels and every own check, model timing included (0.1 ps); skew 60.0 ps; power 4.42 and 76.5 mW; 59 minutes
+   * - release-3
+     - 043bb23
+     - both
+     - sign-off with the release bars on the layouts of make-signoff-7
+     - as make-signoff-7
+     - 0
+     - as make-signoff-7
+     - 0
+     - 0 (sign-off drc, sampled windows)
+     - SIGNOFF PASS at both levels with nothing open; every recorded figure repeated
+   * - drc-draws-6
+     - layouts of make-signoff-7
+     - both
+     - further DRC draws of the sign-off command
+     - 
+     - 
+     - 
+     - 
+     - 0 in 8 tile and 7 top draws: 70 of 70 tile windows, 605 of 1075 top windows
+     - the earlier draws were on earlier layouts
