@@ -67,6 +67,18 @@ Mends
   stands within 10 um of the pin (clock ports once the tree is built). On
   make-signoff-6's tile it fails: 344 cells, the furthest 98.8 um away.
 
+Tries that failed on the way:
+
+- The top's first layout with the clock pin buffer stopped in the tree
+  step with ODB-0369: the trunk cells are don't-touch, which bars joining
+  the trunk's head to the buffer's net. The script now lifts the flag
+  while it joins a load and sets it again.
+- The top's ``out_ready`` had no buffer, so the first top layout left it
+  out and a repair buffer ended 55.1 um from the pin, which the new check
+  failed. Moving the one gate it feeds to the pin instead stopped the ECO
+  step with RSZ-3003, which buffers every unbuffered input and could not
+  on a don't-touch net. The port now gets a buffer of its own.
+
 Cause 2: gates that switch as one under scan_en = 0
 ---------------------------------------------------
 
